@@ -1,0 +1,69 @@
+// Carries a bus from src_clk to dst_clk as repeated snapshots. Each snapshot
+// is held stable in hold_data while a four-phase request and acknowledge pass
+// through two-flop synchronizers, and the destination loads it on the request.
+// A reset of either side alone restarts the exchange without a deadlock.
+module pbm_cdc_bus #(
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             src_clk,
+  input  logic             src_reset,
+  input  logic [WIDTH-1:0] src_data,
+  input  logic             dst_clk,
+  input  logic             dst_reset,
+  output logic [WIDTH-1:0] dst_data,
+  output logic             dst_update
+);
+
+  logic [WIDTH-1:0] hold_data;
+  logic             request;
+  logic             request_sync;
+  logic             acknowledge;
+  logic             acknowledge_sync;
+
+  // source side
+  always_ff @(posedge src_clk) begin
+    if (src_reset) begin
+      request <= 1'b0;
+      hold_data <= RESET_VALUE;
+    end else if (!request && !acknowledge_sync) begin
+      request <= 1'b1;
+      hold_data <= src_data;
+    end else if (request && acknowledge_sync) begin
+      request <= 1'b0;
+    end
+  end
+
+  pbm_sync u_acknowledge_sync (
+    .clk(src_clk),
+    .reset(src_reset),
+    .async_in(acknowledge),
+    .sync_out(acknowledge_sync)
+  );
+
+  // destination side
+  pbm_sync u_request_sync (
+    .clk(dst_clk),
+    .reset(dst_reset),
+    .async_in(request),
+    .sync_out(request_sync)
+  );
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_reset) begin
+      acknowledge <= 1'b0;
+      dst_update <= 1'b0;
+      dst_data <= RESET_VALUE;
+    end else if (request_sync && !acknowledge) begin
+      acknowledge <= 1'b1;
+      dst_update <= 1'b1;
+      dst_data <= hold_data;
+    end else begin
+      dst_update <= 1'b0;
+      if (!request_sync && acknowledge) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+endmodule
