@@ -1,7 +1,9 @@
 // Carries a bus from src_clk to dst_clk as repeated snapshots. Each snapshot
 // is held stable in hold_data while a four-phase request and acknowledge pass
 // through two-flop synchronizers, and the destination loads it on the request.
-// A reset of either side alone restarts the exchange without a deadlock.
+// A reset of either side alone restarts the exchange without a deadlock. The
+// source's reset leaves hold_data as it is, because the destination may still
+// be loading it on a request that has not yet fallen on its side.
 module pbm_cdc_bus #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -25,12 +27,16 @@ module pbm_cdc_bus #(
   always_ff @(posedge src_clk) begin
     if (src_reset) begin
       request <= 1'b0;
-      hold_data <= RESET_VALUE;
     end else if (!request && !acknowledge_sync) begin
       request <= 1'b1;
-      hold_data <= src_data;
     end else if (request && acknowledge_sync) begin
       request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge src_clk) begin
+    if (!src_reset && !request && !acknowledge_sync) begin
+      hold_data <= src_data;
     end
   end
 
