@@ -1,0 +1,84 @@
+# Flow for pbm_bank and pbm_top: make bank-synth bank-floorplan bank-pdn bank-scan bank-place, top-synth top-floorplan top-pdn
+
+SHELL := /bin/bash
+THREADS ?= 8
+SIGNOFF_MODE ?= func
+FLOW_DIR := flow
+OPENROAD := openroad -no_init -no_splash -exit
+export FLOW_DIR THREADS SIGNOFF_MODE
+
+BANK := build/bank
+TOP := build/top
+BANK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pbm_bank.json"))["files"]))')
+TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pbm_top.json"))["files"]))')
+COMMON := $(FLOW_DIR)/scripts/kit.tcl $(FLOW_DIR)/scripts/load.tcl
+
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract top-synth top-floorplan top-pdn
+
+# Each stage has a hash of its inputs' contents and its settings. The file is
+# rewritten only when the hash changes, so make redoes a stage on a change of
+# content and never on a touched date.
+define stamp
+$(1).hash: FORCE $(filter %.hash,$(2))
+	@mkdir -p $$(@D)/logs
+	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(@F): inputs changed"; fi
+endef
+
+# one stage: log, elapsed time, and a failure when the tool fails
+run = set -o pipefail; start=$$SECONDS; $(1) 2>&1 | tee $(2); status=$$?; echo "elapsed $$((SECONDS - start)) s" | tee -a $(2); exit $$status
+
+# bank
+$(eval $(call stamp,$(BANK)/1_synth,$(BANK_RTL) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/kit.tcl $(FLOW_DIR)/config/pbm_bank.tcl,$(BANK_RTL)))
+$(BANK)/1_synth.v: $(BANK)/1_synth.hash
+	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) RTL_FILES="$(BANK_RTL)" yosys -c $(FLOW_DIR)/scripts/synth.tcl,$(BANK)/logs/1_synth.log)
+	mv $(BANK)/synth.v $@
+	cp $@ $(BANK)/synth.v
+
+$(eval $(call stamp,$(BANK)/2_1_floorplan,$(BANK)/1_synth.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/floorplan_bank.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(THREADS)))
+$(BANK)/2_1_floorplan.odb: $(BANK)/2_1_floorplan.hash $(BANK)/1_synth.v
+	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) SYNTH_NETLIST=$(BANK)/1_synth.v $(OPENROAD) $(FLOW_DIR)/scripts/floorplan_bank.tcl,$(BANK)/logs/2_1_floorplan.log)
+
+$(eval $(call stamp,$(BANK)/2_2_pdn,$(BANK)/2_1_floorplan.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/pdn_bank.tcl,))
+$(BANK)/2_2_pdn.odb: $(BANK)/2_2_pdn.hash $(BANK)/2_1_floorplan.odb
+	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_1_floorplan.odb $(OPENROAD) $(FLOW_DIR)/scripts/pdn_bank.tcl,$(BANK)/logs/2_2_pdn.log)
+
+$(eval $(call stamp,$(BANK)/2_3_scan,$(BANK)/2_2_pdn.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/scan.tcl,))
+$(BANK)/2_3_scan.odb: $(BANK)/2_3_scan.hash $(BANK)/2_2_pdn.odb
+	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_2_pdn.odb PLAIN_FLOPS=$(BANK)/synth_plain_flops.txt $(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl,$(BANK)/logs/2_3_scan.log)
+
+$(eval $(call stamp,$(BANK)/3_place,$(BANK)/2_3_scan.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl,$(THREADS)))
+$(BANK)/3_place.odb: $(BANK)/3_place.hash $(BANK)/2_3_scan.odb
+	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_3_scan.odb $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl,$(BANK)/logs/3_place.log)
+
+$(eval $(call stamp,$(BANK)/abstract,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/scripts/abstract.tcl,))
+$(BANK)/pbm_bank.lef: $(BANK)/abstract.hash $(BANK)/3_place.odb
+	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl,$(BANK)/logs/abstract.log)
+
+bank-synth: $(BANK)/1_synth.v
+bank-floorplan: $(BANK)/2_1_floorplan.odb
+bank-pdn: $(BANK)/2_2_pdn.odb
+bank-scan: $(BANK)/2_3_scan.odb
+bank-place: $(BANK)/3_place.odb
+bank-abstract: $(BANK)/pbm_bank.lef
+
+# top
+$(eval $(call stamp,$(TOP)/1_synth,$(TOP_RTL) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/kit.tcl $(FLOW_DIR)/config/pbm_top.tcl,$(TOP_RTL)))
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" yosys -c $(FLOW_DIR)/scripts/synth.tcl,$(TOP)/logs/1_synth.log)
+	mv $(TOP)/synth.v $@
+	cp $@ $(TOP)/synth.v
+
+$(eval $(call stamp,$(TOP)/2_1_floorplan,$(TOP)/1_synth.hash $(BANK)/abstract.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/floorplan_top.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash $(TOP)/1_synth.v $(BANK)/pbm_bank.lef
+	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) SYNTH_NETLIST=$(TOP)/1_synth.v $(OPENROAD) $(FLOW_DIR)/scripts/floorplan_top.tcl,$(TOP)/logs/2_1_floorplan.log)
+
+$(eval $(call stamp,$(TOP)/2_2_pdn,$(TOP)/2_1_floorplan.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/pdn_top.tcl,))
+$(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.hash $(TOP)/2_1_floorplan.odb
+	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/2_1_floorplan.odb $(OPENROAD) $(FLOW_DIR)/scripts/pdn_top.tcl,$(TOP)/logs/2_2_pdn.log)
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_1_floorplan.odb
+top-pdn: $(TOP)/2_2_pdn.odb

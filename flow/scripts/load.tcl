@@ -1,0 +1,67 @@
+# Kit, libraries and settings for every OpenROAD stage
+
+source $::env(FLOW_DIR)/scripts/kit.tcl
+source $::env(FLOW_DIR)/config/$::env(DESIGN).tcl
+set out_dir $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+source $kit_dir/liberty_suppressions.tcl
+# The kit's 211120 RVT FF file links to a later release, whose XOR and half-adder arcs differ from SS.
+suppress_message STA 1111
+
+# The first Liberty read sets the SDC units, so the cells (ps, fF) come before the SRAMs (ns, pF).
+define_corners slow fast
+foreach lib [kit_libs SS $flow_vts] {
+  read_liberty -corner slow $lib
+}
+foreach lib [kit_libs FF $flow_vts] {
+  read_liberty -corner fast $lib
+}
+foreach lib [kit_sram_libs] {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+foreach lib $extra_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+
+proc read_kit_lefs {} {
+  global kit_tech_lef flow_vts extra_lefs
+  read_lef $kit_tech_lef
+  foreach lef [kit_cell_lefs $flow_vts] {
+    read_lef $lef
+  }
+  foreach lef [kit_sram_lefs] {
+    read_lef $lef
+  }
+  foreach lef $extra_lefs {
+    read_lef $lef
+  }
+}
+
+proc load_stage {odb} {
+  read_db $odb
+  set_flow_rc
+  read_flow_sdc
+}
+
+proc read_flow_sdc {} {
+  global design
+  # The flow leaves scan_en free so that shift paths are timed and repaired with the rest.
+  set ::pbm_flow 1
+  read_sdc $::env(FLOW_DIR)/sdc/$design.sdc
+}
+
+proc set_flow_rc {} {
+  global kit_dir
+  source $kit_dir/setRC.tcl
+  # The platform's clock estimate is 51 ohm/um, and the tree will be routed on M5 at 19.
+  set_wire_rc -clock -layer M5
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+}
+
+proc save_stage {name} {
+  global out_dir
+  write_db $out_dir/$name.odb
+}
+

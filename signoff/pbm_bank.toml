@@ -1,0 +1,70 @@
+include = "signoff/pbm_bank.limits.toml"
+design = "designs/pbm_bank.json"
+
+[files]
+synth = "build/bank/1_synth.v"
+odb = "build/bank/6_final.odb"
+gds = "build/bank/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/pbm_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/pbm_bank.sdc"]
+
+# port budgets, one set for all eight positions (derived in the floorplan document)
+[[timing.port]]
+name = ["rd_valid", "rd_index*", "wr_*", "lk_*", "free_*", "core_reset"]
+modes = ["func"]
+input_ns = [0.020, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rd_data*", "rd_link*", "rd_desc*", "offer_*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+input_ns = [0.020, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_out"]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan chain is stitched by the flow after synthesis"
+
+[[extra_bench]]
+top = "pbm_bank_tb"
+files = ["tb/pbm_bank_tb.sv"]
+plusargs = ["+seed=1"]
