@@ -54,6 +54,11 @@
     "top": "pbm_tb",
     "files": [
       "rtl/pbm_reset_sync.sv",
+      "rtl/pbm_qm_lists.sv",
+      "rtl/pbm_qm_mirror.sv",
+      "rtl/pbm_qm_offer.sv",
+      "rtl/pbm_qm_choice.sv",
+      "rtl/pbm_sched.sv",
       "rtl/pbm_qm.sv",
       "rtl/pbm_reset.sv",
       "rtl/pbm_ingress.sv",

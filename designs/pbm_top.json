@@ -14,6 +14,11 @@
     "rtl/pbm_free_list.sv",
     "rtl/pbm_bank_regs.sv",
     "rtl/pbm_bank.sv",
+    "rtl/pbm_qm_lists.sv",
+    "rtl/pbm_qm_mirror.sv",
+    "rtl/pbm_qm_offer.sv",
+    "rtl/pbm_qm_choice.sv",
+    "rtl/pbm_sched.sv",
     "rtl/pbm_qm.sv",
     "rtl/pbm_reset.sv",
     "rtl/pbm_ingress.sv",
