@@ -456,6 +456,12 @@ banks and every handshake between the clocks.
      - all of the above
      - as for the core reset, once both are released
 
+Each reset ends inside the block on the third rising edge of its clock after
+its pin rises. On the ring, a frame whose first byte is sampled on the fourth
+edge or later is taken, and earlier bytes are ignored. On the core side the
+ports show the end of recovery, so a beat offered in the first cycle with
+``in_tready`` high is taken.
+
 After a core reset the ingress discards beats up to and including the next
 beat with ``in_tlast``, because it cannot know whether the MAC was in the
 middle of a packet. Each such beat is counted in ``DISCARDS``. The MAC's next

@@ -18,7 +18,8 @@ Cells, queues and sub-lists
 ---------------------------
 
 A cell pointer is 11 bits: a 3-bit bank and an 8-bit index. A queue is a pair
-of host and class, 32 in all. The cells of one queue are kept in five
+of host and class, 32 in all, numbered host x 4 + class (host in bits 4:2 of
+the queue number). The cells of one queue are kept in five
 interleaved linked sub-lists. Enqueue number n of a queue goes to sub-list
 n mod 5, and dequeues take the sub-lists in the same order, so the queue stays
 first in, first out while each sub-list is chased at most once every five
@@ -27,13 +28,15 @@ cycles.
 Five sub-lists, not four, are needed because of the staging stall. The
 scheduler must know the bank of the head it picks, and a head that was just
 chased is registered at edge 6 of the previous pick of its sub-list. With four
-sub-lists that pick falls at edge 6 too, so the stall check would see the old
-head's bank. With five, the head has been in its register for a cycle when it
-is picked. The chase loop (edges 3 to 7 below) is still four cycles, so one
-queue alone sustains one cell per cycle.
+sub-lists the next pick of that sub-list falls at edge 6 as well, so it would
+either wait a cycle for the head (0.8 cells per cycle for one queue) or check
+the stall against the old head's bank. With five, the head has been in its
+register for a cycle when it is picked, and one queue alone still sustains one
+cell per cycle.
 
 The queue manager keeps for each of the 32 x 5 sub-lists a head (pointer and
-last flag), a tail pointer, a cell count and a flag for a chase in flight, and
+last flag), a tail pointer, a head-valid flag, a single-cell flag and a flag
+for a chase in flight, and
 for each queue an enqueue and a dequeue sub-list counter (0 to 4). All of it
 is in flops.
 
@@ -119,30 +122,66 @@ These settle the hazards between enqueue, dequeue, links and reuse of indices.
 Each is checked by the pipeline model (see `Protocol models`_) and has a
 testbench case.
 
-1. Sub-list counts change at the decision (+1) and at the pick (-1). Pointers
-   change at the launch (tail, and head when the sub-list was empty) and at
-   edge 6 (head from the returned link).
+1. A cell joins its sub-list at the launch and leaves it at the pick. The
+   launch sets the tail, and the head as well when the sub-list is empty.
+   Otherwise the head changes only at edge 6, when it takes the returned link.
+   Instead of a cell count, each sub-list keeps a head valid flag, which is
+   set exactly while the sub-list holds a cell, and a single flag, which is
+   set by a launch into an empty sub-list, cleared by a launch into a full
+   one, and set again at edge 6 when the new head equals the tail.
 2. A sub-list is eligible for a pick only when its head is valid and no chase
    is in flight on it.
-3. A pick that takes a sub-list's only cell marks the head invalid and sets no
-   chase, so the link that returns for that cell is ignored.
-4. When the pick registered at edge 2 took the only cell of the sub-list that
-   the decision registered at the same edge enqueues into, the launch stage
-   sets the head to the new cell and writes no link.
-5. The old index is freed when the head takes the returned link (edge 6).
+3. A pick takes the only cell of a sub-list when the single flag is set and
+   no decision for that sub-list waits in the decision register. It then
+   clears the head valid flag and sets no chase, and the link that returns
+   for that cell is ignored. Any other pick sets the chase flag.
+4. A launch into a sub-list whose head is not valid sets the head to the new
+   cell and writes no link. Any other launch writes the link into the old
+   tail's cell. Because the pick counts a waiting decision (rule 3), a pick
+   and a launch registered at the same edge on one sub-list always agree.
+   For example, if sub-list 0 holds only cell A when the decision for cell F
+   enters the register, a pick of sub-list 0 in the next cycle chases A, and
+   the launch writes the link from A to F one cycle before the read of A.
+5. The old index is freed when the head takes the returned link (edge 6), and
+   also at edge 6 for a read that took the only cell.
 6. A read of an index whose cell or link write is still staged returns the
    staged value, the newest entry winning.
 7. While a staging FIFO holds an entry, every new write to that SRAM enters
    the FIFO behind it, so writes to one index reach the SRAM in order.
 8. The staging FIFOs drain one entry in each cycle in which their SRAM is not
-   read. The top mirrors each FIFO's occupancy from the commands it sends.
-9. The scheduler does not pick a sub-list whose head is in a bank where the
-   mirrored cell or link FIFO may be full when a write to it is due in the
-   read's SRAM cycle. The stall is decided at the pick, before any credit or
-   count is spent. A staging FIFO never overflows.
+   read. In a cycle with a read, a write enters the FIFO. In a cycle without
+   one, the oldest entry is written and a new write enters behind it, or goes
+   straight to the SRAM when the FIFO is empty. The queue manager mirrors
+   each FIFO's occupancy from the commands it sends, one cycle ahead: the
+   mirror registered at edge e holds the occupancy at the start of the SRAM
+   cycle of the commands registered at edge e + 1.
+9. A pick registered at edge e sends its read in the SRAM cycle that starts at
+   edge e + 1. The scheduler does not make that pick when a staging FIFO of
+   the head's bank may be full at the start of that cycle, because a write in
+   the read's own cycle, whose decision is not yet made, would overflow it.
+   For the link FIFO the occupancy is computed exactly from the mirror, the
+   read of the pick now in the pick register, and the link write that the
+   decision now in the decision register will make. The bank of that link
+   write comes from a register per queue that holds the tail bank of the
+   queue's next sub-list. It is loaded when the queue moves on to that
+   sub-list and may stay set after a pick empties it, which only adds stalls.
+   For the cell FIFO the bank choice comes too late in the cycle, so the
+   stall assumes a cell write. It holds back a pick when the mirror shows
+   ``STAGE_DEPTH`` entries, or ``STAGE_DEPTH`` - 1 entries and the pick
+   register reads the same bank. The stall is decided at the pick, before
+   any credit is spent or any sub-list changes, so a staging FIFO never
+   overflows.
 10. Free indices are offered by each bank, up to eight outstanding, and each
-    cell write to the bank returns one credit, so the top never takes an index
-    twice.
+    cell write to the bank returns one credit, so the top never takes an
+    index twice.
+
+The pick reads every sub-list flag as registered at the previous edge, with
+no cycle of lag, because one queue reaches a cell per cycle only when a head
+that returns at edge 6 is picked at the next edge. The cell write's bank
+choice prefers, in order, a bank that is not read in the write's SRAM cycle,
+a bank whose mirrored cell FIFO is empty, and the bank with the most free
+cells. The order of free cells is registered, so it lags by one cycle. When
+only the read bank has an offer, the write goes there and is staged.
 
 Bank partition
 --------------
@@ -221,10 +260,81 @@ Protocol models
 ---------------
 
 Two Murphi models check the ordering rules between the queue manager and the
-banks (``make model``). The message model follows one index through offer,
-take, write, link write, read and free. The pipeline model steps the queue
-manager cycle by cycle with its sub-lists and staging FIFOs. What they found
-is listed under the design review (BIRR-PBM design review).
+banks. ``make model`` generates them with rumur, compiles them and runs them,
+outside CI. Every model must finish in five minutes on three threads.
+
+The message model follows one index of one bank through offer, take, cell
+write, link write, read and free, for cell after cell. Commands reach the
+bank in the order of the edges that register them, so they share one ordered
+channel. Any command may meet a read of another index and be staged, and the
+FIFOs (two entries) drain at any time. A message that the index's state does
+not expect is an error. The model checks that an index is never offered while
+held, that a read returns the newest cell, and the newest link when the link
+is chased, and that the index can always return to the bank.
+
+The pipeline model steps the queue manager and the banks one core cycle at a
+time, with the sub-list heads, tails and flags, the decision, launch, pick
+and read registers, the staging FIFOs and their mirrors, the free bitmaps,
+offer credits and offer queues, and the stall of rule 9. Each cycle any queue
+may be decided, as long as an offer is sure to be there at the launch, and
+any eligible queue or none may be picked. It checks that no index is taken
+twice, that every read returns the cell written last, that each queue leaves
+in the order it was admitted, that no FIFO overflows, that the mirrors equal
+the banks, and that every queue can always drain.
+
+.. list-table:: Model sizes
+   :header-rows: 1
+
+   * - Run
+     - Queues
+     - Sub-lists
+     - Banks x indices
+     - ``STAGE_DEPTH``
+   * - ``pbm_msg``
+     - 1
+     - 1
+     - 1 x 1
+     - 2
+   * - ``pbm_pipe``
+     - 1
+     - 5
+     - 2 x 3
+     - 2
+   * - ``pbm_pipe_two_queues``
+     - 2
+     - 2
+     - 2 x 2
+     - 2
+   * - ``pbm_pipe_shallow``
+     - 1
+     - 2
+     - 2 x 3
+     - 1
+
+Two queues with five sub-lists did not finish in five minutes, so the
+two-queue run has two sub-lists and four cells. The rules do not depend on the
+number of sub-lists, because the chase flag alone keeps a sub-list from being
+picked before its head returns. With so few cells the FIFOs never hold two
+entries, so rule 9 is checked at ``STAGE_DEPTH`` 1 in the shallow run. The
+models leave out credits, the packet hold and the round-robin order (any
+eligible queue may be picked), the last flag, data other than a cell's queue
+and place, reset, and the free-cell order of the bank choice (the lowest
+bank wins a tie). They use the exact link write where the design uses the
+per-queue register of rule 9, which can only add stalls.
+
+``make model`` also runs each model with one rule switched off and requires
+an error: without forwarding (rule 6) or without queueing behind staged
+entries (rule 7) the message model returns stale data, without the waiting
+decision of rule 3 the pipeline model loses a cell, and without the stall of
+rule 9 the shallow run overflows a link FIFO.
+
+The pipeline model found one fault in the first set of rules. They changed a
+sub-list's count at the decision, which the queue manager cannot do, because
+the decision register sits in admission. Counting at the launch instead lets
+a pick and a launch on the same sub-list, registered at the same edge,
+disagree on whether it held one cell, and the new cell is lost. Rule 3 now
+counts the waiting decision. The error traces are kept in the model folder,
+cycle by cycle, as testbench cases.
 
 Clocks and resets
 -----------------

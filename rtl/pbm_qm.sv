@@ -1,0 +1,278 @@
+module pbm_qm
+  import pbm_pkg::*;
+(
+  input  logic                   core_clk,
+  input  logic                   core_reset,
+  input  logic                   scan_en,
+
+  // admitted cells from the decision register (ingress edge 1)
+  input  logic                   dec_valid,
+  input  logic [QUEUE_BITS-1:0]  dec_queue,
+  input  logic                   dec_last,
+
+  // credits from the east input register (egress edge 0)
+  input  logic [HOSTS-1:0]       credit_in,
+
+  // free index offers from the banks
+  input  logic [BANKS-1:0]       offer_valid,
+  input  logic [BANKS*INDEX_BITS-1:0] offer_index,
+
+  // link word merged from the bank output registers (egress edge 5)
+  input  logic [LINK_BITS-1:0]   ret_link,
+
+  // bank commands, each from a register
+  output logic [BANKS-1:0]       wr_valid,
+  output logic [INDEX_BITS-1:0]  wr_index,
+  output logic [BANKS-1:0]       lk_valid,
+  output logic [INDEX_BITS-1:0]  lk_index,
+  output logic [LINK_BITS-1:0]   lk_data,
+  output logic [BANKS-1:0]       rd_valid,
+  output logic [INDEX_BITS-1:0]  rd_index,
+  output logic [BANKS-1:0]       free_valid,
+  output logic [INDEX_BITS-1:0]  free_index,
+
+  // the read that returns at egress edge 5, for the merge register
+  output logic                   ret_valid,
+  output logic [HOST_BITS-1:0]   ret_host,
+
+  // events for admission and the drain meters
+  output logic                   pick_valid,
+  output logic [QUEUE_BITS-1:0]  pick_queue,
+  output logic                   free_event,
+  output logic [HOSTS-1:0]       credit_held
+);
+
+  // Queue manager and egress pick.
+  // Decisions launch a cell write at edge 2 into a bank chosen around the
+  // read of the same SRAM cycle, and link the cell behind its sub-list's
+  // tail. The pick at edge 2 sends its read at edge 3, and at edge 6 the
+  // sub-list's head takes the returned link and the old index is freed.
+
+  // bank state seen by the launch and the pick
+  logic [BANKS-1:0]      available;
+  logic [INDEX_BITS-1:0] offered_index [BANKS];
+  logic [BANKS-1:0]      cell_empty;
+  logic [BANKS-1:0]      stall;
+  logic [BANKS-1:0]      choice;
+  logic [BANKS-1:0]      read_bank;
+  logic [BANKS-1:0]      link_bank;
+  logic [BANKS-1:0]      link_forecast;
+  logic [BANKS-1:0]      freed;
+
+  // pick register
+  logic                    pick_chase;
+  logic [SUBLIST_BITS-1:0] pick_sublist;
+  logic [PTR_BITS-1:0]     pick_pointer;
+
+  // read pipeline, edges 3 to 5
+  logic                    read_valid [3];
+  logic                    read_chase [3];
+  logic [QUEUE_BITS-1:0]   read_queue [3];
+  logic [SUBLIST_BITS-1:0] read_sublist [3];
+  logic [PTR_BITS-1:0]     read_pointer [3];
+
+  // offers and staging mirrors per bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    pbm_qm_offer u_offer (
+      .core_clk    (core_clk),
+      .core_reset  (core_reset),
+      .offer_valid (offer_valid[b]),
+      .offer_index (offer_index[b*INDEX_BITS +: INDEX_BITS]),
+      .take        (choice[b]),
+      .available   (available[b]),
+      .head_index  (offered_index[b])
+    );
+
+    pbm_qm_mirror u_mirror (
+      .core_clk   (core_clk),
+      .core_reset (core_reset),
+      .cell_write (choice[b]),
+      .link_write (link_bank[b]),
+      .read       (read_bank[b]),
+      .link_due   (link_forecast[b]),
+      .cell_empty (cell_empty[b]),
+      .stall      (stall[b])
+    );
+  end
+
+  // launch
+  logic [BANK_BITS-1:0]  choice_bank;
+  logic [INDEX_BITS-1:0] choice_index;
+  logic [PTR_BITS-1:0]   launch_pointer;
+  logic                  launch_link;
+  logic [PTR_BITS-1:0]   launch_tail;
+
+  assign read_bank = pick_valid ? BANKS'(1) << pick_pointer[PTR_BITS-1 -: BANK_BITS] : '0;
+
+  pbm_qm_choice u_choice (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .available  (available),
+    .read_bank  (read_bank),
+    .cell_empty (cell_empty),
+    .write      (dec_valid),
+    .freed      (freed),
+    .choice     (choice)
+  );
+
+  always_comb begin
+    choice_bank = '0;
+    choice_index = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (choice[b]) begin
+        choice_bank = choice_bank | BANK_BITS'(b);
+        choice_index = choice_index | offered_index[b];
+      end
+    end
+  end
+
+  assign launch_pointer = {choice_bank, choice_index};
+  assign link_bank = launch_link ? BANKS'(1) << launch_tail[PTR_BITS-1 -: BANK_BITS] : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      wr_valid <= '0;
+      lk_valid <= '0;
+    end else begin
+      wr_valid <= choice;
+      lk_valid <= link_bank;
+    end
+    wr_index <= choice_index;
+    lk_index <= launch_tail[INDEX_BITS-1:0];
+    lk_data <= LINK_BITS'({dec_last, launch_pointer});
+  end
+
+  // sub-lists
+  logic [QUEUES-1:0]       queue_ready;
+  logic [QUEUES-1:0]       queue_only;
+  logic [QUEUES-1:0]       queue_last;
+  logic [PTR_BITS-1:0]     queue_head [QUEUES];
+  logic [SUBLIST_BITS-1:0] queue_sublist [QUEUES];
+  logic [BANK_BITS-1:0]    queue_bank [QUEUES];
+  logic [QUEUES-1:0]       pick_grant;
+
+  pbm_qm_lists u_lists (
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .scan_en        (scan_en),
+    .dec_valid      (dec_valid),
+    .dec_queue      (dec_queue),
+    .dec_last       (dec_last),
+    .launch_pointer (launch_pointer),
+    .launch_link    (launch_link),
+    .launch_tail    (launch_tail),
+    .link_forecast  (link_forecast),
+    .queue_ready    (queue_ready),
+    .queue_only     (queue_only),
+    .queue_last     (queue_last),
+    .queue_head     (queue_head),
+    .queue_sublist  (queue_sublist),
+    .pick_grant     (pick_grant),
+    .ret_chase      (read_valid[2] && read_chase[2]),
+    .ret_queue      (read_queue[2]),
+    .ret_sublist    (read_sublist[2]),
+    .ret_link       (ret_link)
+  );
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_bank[q] = queue_head[q][PTR_BITS-1 -: BANK_BITS];
+    end
+  end
+
+  // pick
+  pbm_sched u_sched (
+    .core_clk    (core_clk),
+    .core_reset  (core_reset),
+    .credit_in   (credit_in),
+    .queue_ready (queue_ready),
+    .queue_last  (queue_last),
+    .queue_bank  (queue_bank),
+    .stall       (stall),
+    .pick_grant  (pick_grant),
+    .credit_held (credit_held)
+  );
+
+  logic [QUEUE_BITS-1:0]   grant_queue;
+  logic [SUBLIST_BITS-1:0] grant_sublist;
+  logic [PTR_BITS-1:0]     grant_pointer;
+  logic                    grant_only;
+
+  always_comb begin
+    grant_queue = '0;
+    grant_sublist = '0;
+    grant_pointer = '0;
+    grant_only = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (pick_grant[q]) begin
+        grant_queue = grant_queue | QUEUE_BITS'(q);
+        grant_sublist = grant_sublist | queue_sublist[q];
+        grant_pointer = grant_pointer | queue_head[q];
+        grant_only = grant_only | queue_only[q];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= (pick_grant != 0);
+    end
+    pick_queue <= grant_queue;
+    pick_sublist <= grant_sublist;
+    pick_pointer <= grant_pointer;
+    pick_chase <= !grant_only;
+  end
+
+  // read command, edge 3
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      rd_valid <= '0;
+    end else begin
+      rd_valid <= read_bank;
+    end
+    rd_index <= pick_pointer[INDEX_BITS-1:0];
+  end
+
+  // read pipeline to the bank output registers
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      for (int k = 0; k < 3; k++) begin
+        read_valid[k] <= 1'b0;
+      end
+      ret_valid <= 1'b0;
+    end else begin
+      read_valid[0] <= pick_valid;
+      read_valid[1] <= read_valid[0];
+      read_valid[2] <= read_valid[1];
+      ret_valid <= read_valid[1];
+    end
+    read_chase[0] <= pick_chase;
+    read_queue[0] <= pick_queue;
+    read_sublist[0] <= pick_sublist;
+    read_pointer[0] <= pick_pointer;
+    for (int k = 1; k < 3; k++) begin
+      read_chase[k] <= read_chase[k-1];
+      read_queue[k] <= read_queue[k-1];
+      read_sublist[k] <= read_sublist[k-1];
+      read_pointer[k] <= read_pointer[k-1];
+    end
+    ret_host <= read_queue[1][QUEUE_BITS-1 -: HOST_BITS];
+  end
+
+  // free at edge 6
+  assign freed = read_valid[2] ? BANKS'(1) << read_pointer[2][PTR_BITS-1 -: BANK_BITS] : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      free_valid <= '0;
+      free_event <= 1'b0;
+    end else begin
+      free_valid <= freed;
+      free_event <= read_valid[2];
+    end
+    free_index <= read_pointer[2][INDEX_BITS-1:0];
+  end
+
+endmodule

@@ -1,0 +1,251 @@
+// Sub-list heads, tails and chase flags of all 32 queues.
+// Each queue spreads its cells over five linked sub-lists in turn, so one
+// queue can be chased at a cell per cycle. A decision that still waits in
+// its register counts as a cell of its sub-list at the pick, so a pick and a
+// launch registered at the same edge agree on whether the sub-list held one
+// cell. The head takes the returned link at edge 6 of the read.
+module pbm_qm_lists
+  import pbm_pkg::*;
+(
+  input  logic                    core_clk,
+  input  logic                    core_reset,
+  input  logic                    scan_en,
+
+  // launch of the decision in the register
+  input  logic                    dec_valid,
+  input  logic [QUEUE_BITS-1:0]   dec_queue,
+  input  logic                    dec_last,
+  input  logic [PTR_BITS-1:0]     launch_pointer,
+  output logic                    launch_link,
+  output logic [PTR_BITS-1:0]     launch_tail,
+  output logic [BANKS-1:0]        link_forecast,
+
+  // next sub-list of each queue, for the scheduler
+  output logic [QUEUES-1:0]       queue_ready,
+  output logic [QUEUES-1:0]       queue_only,
+  output logic [QUEUES-1:0]       queue_last,
+  output logic [PTR_BITS-1:0]     queue_head [QUEUES],
+  output logic [SUBLIST_BITS-1:0] queue_sublist [QUEUES],
+
+  // pick registered at the next edge
+  input  logic [QUEUES-1:0]       pick_grant,
+
+  // returned link, edge 6
+  input  logic                    ret_chase,
+  input  logic [QUEUE_BITS-1:0]   ret_queue,
+  input  logic [SUBLIST_BITS-1:0] ret_sublist,
+  input  logic [LINK_BITS-1:0]    ret_link
+);
+
+  logic                head_valid [QUEUES][SUBLISTS];
+  logic [PTR_BITS-1:0] head_pointer [QUEUES][SUBLISTS];
+  logic                head_last [QUEUES][SUBLISTS];
+  logic [PTR_BITS-1:0] tail_pointer [QUEUES][SUBLISTS];
+  logic                single [QUEUES][SUBLISTS];
+  logic                chase [QUEUES][SUBLISTS];
+  logic [SUBLISTS-1:0] enq_select [QUEUES];
+  logic [SUBLISTS-1:0] deq_select [QUEUES];
+
+  logic [PTR_BITS-1:0] ret_pointer;
+  logic                ret_last;
+
+  assign ret_pointer = ret_link[PTR_BITS-1:0];
+  assign ret_last = ret_link[PTR_BITS];
+
+  // launch target
+  logic [SUBLISTS-1:0] dec_select;
+  logic                dec_nonempty;
+  logic [PTR_BITS-1:0] dec_tail;
+
+  assign dec_select = enq_select[dec_queue];
+
+  always_comb begin
+    dec_nonempty = 1'b0;
+    dec_tail = '0;
+    for (int s = 0; s < SUBLISTS; s++) begin
+      if (dec_select[s]) begin
+        dec_nonempty = dec_nonempty | head_valid[dec_queue][s];
+        dec_tail = dec_tail | tail_pointer[dec_queue][s];
+      end
+    end
+  end
+
+  assign launch_link = dec_valid && dec_nonempty;
+  assign launch_tail = dec_tail;
+
+  // Bank of the link write that the next launch of each queue will make,
+  // kept in a register because the launch's own select is too late for the
+  // stall. It is set when the queue moves on to a sub-list and may stay set
+  // after a pick empties that sub-list, which only makes the stall safer.
+  logic [BANKS-1:0] link_next_bank [QUEUES];
+
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (core_reset) begin
+        link_next_bank[q] <= '0;
+      end else if (dec_valid && dec_queue == QUEUE_BITS'(q)) begin
+        link_next_bank[q] <= '0;
+        for (int s = 0; s < SUBLISTS; s++) begin
+          if (enq_select[q][(s + SUBLISTS - 1) % SUBLISTS] && head_valid[q][s]) begin
+            link_next_bank[q] <= BANKS'(1) << tail_pointer[q][s][PTR_BITS-1 -: BANK_BITS];
+          end
+        end
+      end
+    end
+  end
+
+  assign link_forecast = dec_valid ? link_next_bank[dec_queue] : '0;
+
+  // scheduler view
+  logic [QUEUES-1:0] pending;
+  logic [QUEUES-1:0] queue_single;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_ready[q] = 1'b0;
+      queue_single[q] = 1'b0;
+      queue_last[q] = 1'b0;
+      queue_head[q] = '0;
+      queue_sublist[q] = '0;
+      for (int s = 0; s < SUBLISTS; s++) begin
+        if (deq_select[q][s]) begin
+          queue_ready[q] = queue_ready[q] | (head_valid[q][s] & ~chase[q][s]);
+          queue_single[q] = queue_single[q] | single[q][s];
+          queue_last[q] = queue_last[q] | head_last[q][s];
+          queue_head[q] = queue_head[q] | head_pointer[q][s];
+          queue_sublist[q] = queue_sublist[q] | SUBLIST_BITS'(s);
+        end
+      end
+      pending[q] = dec_valid && dec_queue == QUEUE_BITS'(q) &&
+                   (enq_select[q] & deq_select[q]) != 0;
+      queue_only[q] = queue_single[q] & ~pending[q];
+    end
+  end
+
+  // sub-list events
+  logic launch_hit [QUEUES][SUBLISTS];
+  logic pick_hit [QUEUES][SUBLISTS];
+  logic ret_hit [QUEUES][SUBLISTS];
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int s = 0; s < SUBLISTS; s++) begin
+        launch_hit[q][s] = dec_valid && dec_queue == QUEUE_BITS'(q) && enq_select[q][s];
+        pick_hit[q][s] = pick_grant[q] && deq_select[q][s];
+        ret_hit[q][s] = ret_chase && ret_queue == QUEUE_BITS'(q) &&
+                        ret_sublist == SUBLIST_BITS'(s);
+      end
+    end
+  end
+
+  // sub-list flags
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int s = 0; s < SUBLISTS; s++) begin
+        if (core_reset) begin
+          head_valid[q][s] <= 1'b0;
+          single[q][s] <= 1'b0;
+          chase[q][s] <= 1'b0;
+        end else begin
+          if (launch_hit[q][s] && !head_valid[q][s]) begin
+            head_valid[q][s] <= 1'b1;
+          end else if (pick_hit[q][s] && queue_only[q]) begin
+            head_valid[q][s] <= 1'b0;
+          end
+
+          if (launch_hit[q][s]) begin
+            single[q][s] <= !head_valid[q][s];
+          end else if (ret_hit[q][s]) begin
+            single[q][s] <= (ret_pointer == tail_pointer[q][s]);
+          end
+
+          if (pick_hit[q][s] && !queue_only[q]) begin
+            chase[q][s] <= 1'b1;
+          end else if (ret_hit[q][s]) begin
+            chase[q][s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Pointers load at most once per launch or return of their own sub-list,
+  // so each group has a clock gate. They need no reset, because head_valid
+  // guards them.
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+    for (genvar s = 0; s < SUBLISTS; s++) begin : g_sublist
+      logic                head_start;
+      logic                head_clk;
+      logic                tail_clk;
+      logic [PTR_BITS-1:0] head_store;
+      logic                last_store;
+      logic [PTR_BITS-1:0] tail_store;
+
+      assign head_start = launch_hit[q][s] && !head_valid[q][s];
+
+      pbm_icg u_head_gate (
+        .clk         (core_clk),
+        .enable      (head_start || ret_hit[q][s]),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+      );
+
+      pbm_icg u_tail_gate (
+        .clk         (core_clk),
+        .enable      (launch_hit[q][s]),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+      );
+
+      always_ff @(posedge head_clk) begin
+        if (head_start) begin
+          head_store <= launch_pointer;
+          last_store <= dec_last;
+        end else begin
+          head_store <= ret_pointer;
+          last_store <= ret_last;
+        end
+      end
+
+      always_ff @(posedge tail_clk) begin
+        tail_store <= launch_pointer;
+      end
+
+      assign head_pointer[q][s] = head_store;
+      assign head_last[q][s] = last_store;
+      assign tail_pointer[q][s] = tail_store;
+    end
+  end
+
+  // sub-list counters, one-hot
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (core_reset) begin
+        enq_select[q] <= SUBLISTS'(1);
+        deq_select[q] <= SUBLISTS'(1);
+      end else begin
+        if (dec_valid && dec_queue == QUEUE_BITS'(q)) begin
+          enq_select[q] <= {enq_select[q][SUBLISTS-2:0], enq_select[q][SUBLISTS-1]};
+        end
+        if (pick_grant[q]) begin
+          deq_select[q] <= {deq_select[q][SUBLISTS-2:0], deq_select[q][SUBLISTS-1]};
+        end
+      end
+    end
+  end
+
+  // checks
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        assert (!(pick_grant[q] && !queue_ready[q]))
+          else $error("pick of an ineligible sub-list, queue %0d", q);
+      end
+      assert (!(ret_chase && !chase[ret_queue][ret_sublist]))
+        else $error("link return for a sub-list with no chase");
+      assert (!($countones(pick_grant) > 1))
+        else $error("more than one queue picked");
+    end
+  end
+
+endmodule

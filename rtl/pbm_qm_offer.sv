@@ -1,0 +1,72 @@
+// Free index offers of one bank, registered at the hub and queued
+module pbm_qm_offer
+  import pbm_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_reset,
+
+  input  logic                  offer_valid,
+  input  logic [INDEX_BITS-1:0] offer_index,
+
+  input  logic                  take,
+  output logic                  available,
+  output logic [INDEX_BITS-1:0] head_index
+);
+
+  localparam int SLOT_BITS = $clog2(OFFER_SLOTS);
+
+  logic                  arrived_valid;
+  logic [INDEX_BITS-1:0] arrived_index;
+  logic [INDEX_BITS-1:0] slots [OFFER_SLOTS];
+  logic [SLOT_BITS-1:0]  read_slot;
+  logic [SLOT_BITS-1:0]  write_slot;
+  logic [SLOT_BITS:0]    count;
+
+  // hub register
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      arrived_valid <= 1'b0;
+      arrived_index <= '0;
+    end else begin
+      arrived_valid <= offer_valid;
+      arrived_index <= offer_index;
+    end
+  end
+
+  // queue
+  always_ff @(posedge core_clk) begin
+    if (arrived_valid) begin
+      slots[write_slot] <= arrived_index;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      read_slot <= '0;
+      write_slot <= '0;
+      count <= '0;
+    end else begin
+      if (arrived_valid) begin
+        write_slot <= write_slot + 1'b1;
+      end
+      if (take) begin
+        read_slot <= read_slot + 1'b1;
+      end
+      count <= count + arrived_valid - take;
+    end
+  end
+
+  assign available = (count != 0);
+  assign head_index = slots[read_slot];
+
+  // checks
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      assert (!(arrived_valid && !take && count == (SLOT_BITS + 1)'(OFFER_SLOTS)))
+        else $error("offer queue overflow");
+      assert (!(take && !available))
+        else $error("write with no offered index");
+    end
+  end
+
+endmodule
