@@ -420,7 +420,12 @@ The settings ``LOSSLESS``, ``METER_FLOOR`` and ``ALPHA_C0`` to ``ALPHA_C3``
 are copied into the core as one snapshot. A write takes effect in the core
 within 400 core cycles of the frame leaving node 0. Status registers (the
 counters and ``FREE``) are copies of core values and may lag them by up to 400
-core cycles. Reading a low byte does not latch the high byte, so a 16-bit
+core cycles. A cell write goes to a bank that is not being read in its cycle whenever
+another bank has a free index to offer, so the cell field of ``STAGE_MAX``
+stays 0 while every bank's ``FREE`` is above 16. Link writes go to the bank
+of the older cell and can be staged at any time.
+
+Reading a low byte does not latch the high byte, so a 16-bit
 value that changes between the two reads can tear. Read it twice if that
 matters.
 
