@@ -59,7 +59,8 @@ M5 tracks (about 875 in all) take the 534 signals at about 60%. The descriptor
 and link SRAMs are stacked, 42 um each, so the pair matches the height of a data
 SRAM. The link SRAM sits flush with the east edge of the core, because rows
 narrower than 14 um beside a macro get no tap. For the same reason the 7 um
-channel and the pocket west of the link SRAM carry no rows, only wires.
+channel and the pocket west of the link SRAM carry no rows, only wires. The
+two 18 um channels have no rows either (see Keep-outs).
 
 Width
 ~~~~~
@@ -78,11 +79,13 @@ Height
 The core height follows from 53% starting utilization, counted as cells and
 macros over the core. The SRAMs cover 6,671 um2. Synthesis gives 1,966 um2 of
 cells, and the scan swap adds 0.073 um2 to each of the 3,477 flops (254 um2),
-which we count before the swap because the core is sized first. The core is
+which we count before the swap because the core is sized first. These are the
+synthesis figures of runs bank_r1_place and bank_r2_place, which agree. The core is
 then (6,671 + 1,966 + 254) / (0.53 x 142.94) = 117.4 um tall, rounded up to
 the 0.27 um row. The die adds a 1.08 um margin at the south and 2.16 um at the
 north for the pins, so the bank is 145.10 x 120.69 um, a little wider than it
-is tall.
+is tall. After placement and repair the cells, taps and macros fill 54% of
+the core (run bank_r2_place).
 
 Pins
 ~~~~
@@ -106,10 +109,22 @@ line in every position.
 Keep-outs
 ~~~~~~~~~
 
-Every SRAM has a 1 um hard placement halo. A soft blockage covers each pin
-channel over the full height of its SRAMs, so the placer leaves the channels
-to the SRAM wires while repair may still put buffers there. The staging FIFOs
-and read registers then settle just north of the channel mouths.
+Every SRAM has a 1 um hard placement halo. Each pin channel has a hard
+blockage over the full height of its SRAMs, and its rows are removed, so the
+channel tracks are left to the SRAM wires and no end cap sits inside a
+blockage. Global placement ignores soft blockages, which is why the first
+placement had 163 cells in the channels.
+
+Global placement and repair still leave some cells inside a channel or a
+halo, pulled there by SRAM pins at the channel floor. Before each
+legalization the flow moves every such cell straight north to the top edge of
+its blockage, so the staging FIFOs, read registers and their repeaters settle
+at the channel mouths. Left to the legalizer alone, they failed to place or
+moved as far as 75 um into the west column.
+
+Rows are cut with the same 1 um halo and 14 um minimum width by ``cut_rows``
+and again by ``tapcell``, whose own default halo is 2 um and which otherwise
+leaves untapped 11.3 um rows above the east SRAMs.
 
 Power grid
 ~~~~~~~~~~
@@ -117,9 +132,25 @@ Power grid
 The rails are M1 and M2 at the 0.54 um row pitch. M5 straps of 0.12 um, in
 VDD and VSS pairs every 5.4 um, run over the whole core, SRAMs included, and
 are the bank's supply pins. The rails reach them through stacked vias, and the
-SRAMs' M4 supply bars through V4 where the straps cross them. M3 straps were
-tried and left out, because pdngen could not repair their channels between
-the SRAMs. The top joins the M5 straps from its M8 and M9 mesh.
+SRAMs' M4 supply bars through V4 where the straps cross them. The top joins
+the M5 straps from its M8 and M9 mesh.
+
+The grid has no M3 straps. M3 and M5 both run vertically in this kit, so M3
+straps never cross the M5 straps and could only reach them through M4 straps.
+M4 straps would block the SRAM pins' M4 escape into the channels, and the
+SRAMs obstruct M1 to M4 over their whole area, so no strap can pass over them
+below M5 either. With M3 straps added and no M4, pdngen stops with
+``PDN-0179`` (run bank_r2_place).
+
+Repair
+~~~~~~
+
+The SDC limits fanout to 24, so ``repair_design`` builds trees by location for
+``scan_en`` (3,435 loads), ``core_reset`` and the staging FIFO's selects.
+Without a fanout limit it repaired slew only, along each net's Steiner tree,
+and chained about 60 buffers on ``scan_en``. The limit stays above the clock
+tree builder's default cluster of 20 sinks, because sign-off holds clock nets
+to it as well. ``repair_timing`` then repairs setup at placement.
 
 Scan
 ~~~~
@@ -219,11 +250,11 @@ Top level
 ---------
 
 The die is an L. Three columns of banks sit in three rows, with the
-north-east corner cut away above row 1 for the NIC's inline crypto engine, so
-row 2 holds only banks 6 and 7. Between rows 0 and 1 runs the spine, 40 um
-tall, from the ingress pins on the west edge to the egress pins on the east
-edge. Channels between banks are 12 um, and a 10 um strip round the die holds
-port buffers and the clock root.
+north-east corner cut away beside row 2 for the NIC's inline crypto engine, so
+row 2 holds only banks 6 and 7. Between rows 0 and 1 runs the spine, from the
+ingress pins on the west edge to the egress pins on the east edge. Channels
+between banks are 12 um, and a 10 um strip round the die holds port buffers
+and the clock root.
 
 .. list-table:: Bank positions
    :header-rows: 1
@@ -245,16 +276,96 @@ port buffers and the clock root.
      - MX
      - the channel above row 1
 
-With the 145.10 x 120.69 um bank the die is 10 + 3 x 145.10 + 2 x 12 + 10 =
-479.3 um wide and 10 + 3 x 120.69 + 40 + 12 + 10 = 434.1 um tall. The notch
-starts 12 um east of bank 7 and 12 um above row 1. The spine height is the
-plan's 40 um until the top's cell count is known.
+Bank corners sit on a 0.432 um grid in x, where the 0.048 um M5 pitch meets
+the 0.054 um site, so that the bank's M5 pins land on the top's tracks. In y
+they keep to 0.54 um row pairs. The channels therefore come out at 12.15 um.
 
-Pins are grouped by edge: ``in_*`` and ``xoff`` on the west and ``eg_*`` and
-``credit_*`` on the east, both centred on the spine, and the ring, scan,
-clocks and resets on the south, with ``core_clk`` under bank 1. The top routes
-its buses on M6 and M7 over the banks, and M8 and M9 carry the power mesh. The
-H-tree's route on M6 and M7 (a trunk from the root to the spine's centre,
-branches along the spine and the row 2 channel, and one riser to each bank's
-clock pin) and a 3 um keep-out at each tap are reserved in the floorplan, and
-the tap positions are written to ``reports/2_1_taps.rpt``.
+Spine
+~~~~~
+
+The spine is sized from the top's first synthesis, which is 55,563 cells and
+7,163 um2 (see the run ``top_r1_synth``). Of that, the hub (``u_admit``,
+``u_qm``, ``u_egress`` and ``u_column1_merge``) is 6,261 um2. We place the hub
+in a region at 55% density, so it needs 6,261 / 0.55 = 11,384 um2. To keep its
+far edges no further from the pins of banks 0 and 2 than the column merges, we
+hold it to about half the die, 240 um, which needs 47.4 um of rows. A row pair
+of margin at each side, the 2 um M6 branch of the H-tree along the spine's
+centre and the tap keep-outs at both edges bring this to 54 um, which the row
+grid makes 54.27 um. The rest of the top (ingress, ring node, crossings and
+resets, about 900 um2) fits beside the hub at either end of the spine.
+
+With the 145.10 x 120.69 um bank the die is 480.38 um wide and 10.26 + 3 x
+120.69 + 54.27 + 12.15 + 10 = 449.28 um tall, on the row grid. The notch is
+155.52 x 131.22 um, from 12.15 um east of bank 7 and from the bottom of row 2.
+The plan's 510 um height assumed a square bank, and the bank came out shorter.
+
+OpenROAD keeps a rectangular die here, so the notch is a hard placement
+blockage with routing obstructions on M1 to M9, and the rows beside it stop
+0.54 um short of it. The obstructions start one row pair above the notch's
+south edge, because the rail along that edge feeds the row below it.
+
+Hub and merges
+~~~~~~~~~~~~~~
+
+The hub is an inclusive region of 214.3 x 53.2 um centred on the H-tree trunk,
+found from the cells' names, which is why the top is synthesized with its
+hierarchy kept. The merges of columns 0 and 2 have their own regions, across
+the x span of the ``rd_data`` pins of banks 0 and 2 and the height of the
+spine. Repair buffers join no region.
+
+Pins
+~~~~
+
+Pins are on M6 (west and east edges) and M7 (south edge), since the top
+routes signals on M1 to M7. ``in_*`` and ``xoff`` are on the west and
+``eg_*`` and ``credit_*`` on the east, both within 30 um of the spine. On the
+south edge ``core_clk`` sits under the clock pin of bank 1 (x = 239.63 um,
+the middle of the die), the other clock and the resets just west of it, and
+the ring and scan ports just east of it.
+
+Clock reservation
+~~~~~~~~~~~~~~~~~
+
+The H-tree's route is held free of signal wires by 2 um obstructions until the
+tree is built: an M7 trunk from the south strip over banks 1 and 4 to the
+centre of the row 2 channel, M6 branches along the spine's centre and along
+that channel, and an M7 riser from each branch to a tap beside each bank's
+clock pin. Every tap has a 3 um placement keep-out, and the tap positions are
+written to ``reports/2_1_taps.rpt``.
+
+Power grid
+~~~~~~~~~~
+
+The top's rows have M1 and M2 rails and M5 straps like the bank's (0.12 um
+pairs every 5.4 um), because M2 and M8 run the same way and cannot meet in a
+stack. M8 and M9 carry a mesh of 1.6 um straps in VDD and VSS pairs every
+25 um over the whole die, with the M9 straps as the top's supply pins. The
+mesh reaches the M5 straps of the top and the M5 supply pins of every bank
+through stacked vias. Every stack uses a 0.114 um cut pitch, the larger of the
+kit's two known limits (0.078 um for V6 and 0.114 um for V8). The H-tree's
+obstructions are lifted while the grid is built and put back after it, so
+supply stacks also stand inside the reserved route.
+
+Scan
+~~~~
+
+Core flops outside the six synchronizer wrappers and the reset unit's two
+asynchronous flops are swapped to their scan twins before placement. After
+global placement they are split into four quarters by x, and each quarter is
+stitched in 5.4 um bands from the south edge upward. Chain k runs from
+``scan_in[k]`` through its quarter to the lockup latch ``scan_lockup_k``
+(``DLLx1``), and from there into ``u_bank(2k)``, whose ``scan_out`` feeds
+``u_bank(2k+1)`` and then ``scan_out[k]`` as the RTL connects them. The
+quarters go to the chains in the order of their banks' x, so the chains to
+banks 0 and 6 take the west half.
+
+Timing views of the bank
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the bank has a timing model of its own, the top is timed against a
+Liberty view written from the bank's port budgets (``make top-abstract``).
+Each hub input has a setup of 1,024 - 500 = 524 ps and a hold of 20 ps, and
+each hub output a clock to output of 524 ps at the slow corner and 0 ps at the
+fast corner, at the budgeted 5 fF load. Scan ports have 724 ps, and ring ports
+6,000 ps against ``ring_clk``. Every figure at the top that crosses a bank is
+therefore an estimate against the budgets, not against the placed bank.

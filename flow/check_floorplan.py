@@ -65,7 +65,7 @@ def read_def(path):
         for entry in blockages.group(1).split(";"):
             rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             if rect and "PLACEMENT" in entry:
-                design["blockages"].append(("SOFT" in entry, tuple(int(value) for value in rect.groups())))
+                design["blockages"].append(("SOFT" in entry or "PARTIAL" in entry, tuple(int(value) for value in rect.groups())))
     specials = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
     if specials:
         design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", specials.group(1)))
@@ -142,24 +142,32 @@ def check_bank(build, flow):
     if srams and min(boxes[name][1] for name in srams) > die[1] + round((margin + 0.1) * dbu):
         fail(problems, "the SRAMs do not stand on the south edge of the core")
 
-    # keep-outs: a soft blockage in every channel, and no cell in a halo
+    # keep-outs: a hard blockage over every pin channel, and no cell in a channel or a halo
     halo = round(float(settings["macro_halo"]) * dbu)
-    soft = [rect for is_soft, rect in design["blockages"] if is_soft]
+    hard = [rect for is_soft, rect in design["blockages"] if not is_soft]
+    channels = []
     for (west_x, west), (east_x, east) in zip(data[0::2], data[1::2]):
         channel = (boxes[west][2], boxes[west][1], boxes[east][0], boxes[west][3])
+        channels.append(channel)
         if not any(rect[0] <= channel[0] and rect[2] >= channel[2] and rect[1] <= channel[1] + halo
-                   and rect[3] >= channel[3] for rect in soft):
-            fail(problems, f"no soft blockage over the channel between {west} and {east}")
+                   and rect[3] >= channel[3] for rect in hard):
+            fail(problems, f"no hard blockage over the channel between {west} and {east}")
     in_halo = 0
+    in_channel = 0
     for name, item in components.items():
         if item[0] in sizes and not item[0].startswith("fakeram") and not item[0].startswith("TAPCELL"):
             cell = box_of(design, sizes, name)
+            if any(overlaps(cell, channel) for channel in channels):
+                in_channel += 1
             for sram in srams:
                 outer = (boxes[sram][0] - halo, boxes[sram][1] - halo, boxes[sram][2] + halo, boxes[sram][3] + halo)
                 if overlaps(cell, outer):
                     in_halo += 1
                     break
+    figures["cells_in_channels"] = in_channel
     figures["cells_in_halos"] = in_halo
+    if in_channel:
+        fail(problems, f"{in_channel} cells inside the SRAM pin channels")
     if in_halo:
         fail(problems, f"{in_halo} cells inside SRAM halos")
 
@@ -211,9 +219,10 @@ def check_bank(build, flow):
     figures["chain_length"] = len(chain)
     if not scan_flops or set(chain) != scan_flops:
         fail(problems, f"chain from scan_in covers {len(chain)} of {len(scan_flops)} scan flops")
+    # the port buffer on scan_out counts as part of the hop from the latch
     lockup = [name for name, item in components.items() if item[0].startswith("DLLx1")]
     out_nets = [net for net, pins in design["nets"].items() if ("PIN", "scan_out") in pins]
-    if len(lockup) != 1 or not out_nets or (lockup[0], "Q") not in design["nets"][out_nets[0]]:
+    if len(lockup) != 1 or not out_nets or source(out_nets[0]) != lockup[0]:
         fail(problems, "scan_out is not driven by one lockup latch")
     elif chain and source(net_of.get((lockup[0], "D"))) != chain[-1]:
         fail(problems, "the lockup latch does not follow the last scan flop")

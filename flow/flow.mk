@@ -1,10 +1,11 @@
-# Flow for pbm_bank and pbm_top: make bank-synth bank-floorplan bank-pdn bank-scan bank-place, top-synth top-floorplan top-pdn
+# Flow for pbm_bank and pbm_top: make bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute, top-synth top-floorplan top-pdn top-scan top-place top-route-estimate
 
 SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_MODE ?= func
 FLOW_DIR := flow
 OPENROAD := openroad -no_init -no_splash -exit
+GROUTE_LIMIT ?= 900
 export FLOW_DIR THREADS SIGNOFF_MODE
 
 BANK := build/bank
@@ -15,7 +16,7 @@ COMMON := $(FLOW_DIR)/scripts/kit.tcl $(FLOW_DIR)/scripts/load.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract top-synth top-floorplan top-pdn
+.PHONY: FORCE bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract
 
 # Each stage has a hash of its inputs' contents and its settings. The file is
 # rewritten only when the hash changes, so make redoes a stage on a change of
@@ -53,6 +54,11 @@ $(eval $(call stamp,$(BANK)/3_place,$(BANK)/2_3_scan.hash $(COMMON) $(FLOW_DIR)/
 $(BANK)/3_place.odb: $(BANK)/3_place.hash $(BANK)/2_3_scan.odb
 	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_3_scan.odb $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl,$(BANK)/logs/3_place.log)
 
+# The congestion estimate has a time limit, and a stage that runs out of it fails.
+$(eval $(call stamp,$(BANK)/3_2_groute_estimate,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/groute_estimate.tcl,$(THREADS)))
+$(BANK)/3_2_groute_estimate.odb: $(BANK)/3_2_groute_estimate.hash $(BANK)/3_place.odb
+	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb timeout $(GROUTE_LIMIT) $(OPENROAD) $(FLOW_DIR)/scripts/groute_estimate.tcl,$(BANK)/logs/3_2_groute_estimate.log)
+
 $(eval $(call stamp,$(BANK)/abstract,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/scripts/abstract.tcl,))
 $(BANK)/pbm_bank.lef: $(BANK)/abstract.hash $(BANK)/3_place.odb
 	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl,$(BANK)/logs/abstract.log)
@@ -62,23 +68,50 @@ bank-floorplan: $(BANK)/2_1_floorplan.odb
 bank-pdn: $(BANK)/2_2_pdn.odb
 bank-scan: $(BANK)/2_3_scan.odb
 bank-place: $(BANK)/3_place.odb
+bank-groute: $(BANK)/3_2_groute_estimate.odb
 bank-abstract: $(BANK)/pbm_bank.lef
 
 # top
 $(eval $(call stamp,$(TOP)/1_synth,$(TOP_RTL) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/kit.tcl $(FLOW_DIR)/config/pbm_top.tcl,$(TOP_RTL)))
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" yosys -c $(FLOW_DIR)/scripts/synth.tcl,$(TOP)/logs/1_synth.log)
+	# The black-boxed banks keep the RTL's local parameters, which OpenSTA's reader rejects.
+	perl -0pi -e 's/pbm_bank #\(.*?\) (u_bank\d+) \(/pbm_bank $$1 (/gs' $(TOP)/synth.v
 	mv $(TOP)/synth.v $@
 	cp $@ $(TOP)/synth.v
 
-$(eval $(call stamp,$(TOP)/2_1_floorplan,$(TOP)/1_synth.hash $(BANK)/abstract.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/floorplan_top.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
-$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash $(TOP)/1_synth.v $(BANK)/pbm_bank.lef
+# The top reads the bank's placed database as it stands, so its views follow
+# that file's content and never start a bank stage.
+BANK_VIEWS := $(TOP)/bank_views
+$(eval $(call stamp,$(BANK_VIEWS)/abstract,$(BANK)/3_place.odb $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc $(FLOW_DIR)/scripts/abstract.tcl,))
+$(BANK_VIEWS)/pbm_bank.lef: $(BANK_VIEWS)/abstract.hash
+	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK_VIEWS) IN_ODB=$(BANK)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl,$(BANK_VIEWS)/logs/abstract.log)
+
+$(eval $(call stamp,$(TOP)/2_1_floorplan,$(TOP)/1_synth.hash $(BANK_VIEWS)/abstract.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/floorplan_top.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash $(TOP)/1_synth.v $(BANK_VIEWS)/pbm_bank.lef
 	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) SYNTH_NETLIST=$(TOP)/1_synth.v $(OPENROAD) $(FLOW_DIR)/scripts/floorplan_top.tcl,$(TOP)/logs/2_1_floorplan.log)
 
 $(eval $(call stamp,$(TOP)/2_2_pdn,$(TOP)/2_1_floorplan.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/pdn_top.tcl,))
 $(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.hash $(TOP)/2_1_floorplan.odb
 	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/2_1_floorplan.odb $(OPENROAD) $(FLOW_DIR)/scripts/pdn_top.tcl,$(TOP)/logs/2_2_pdn.log)
 
+$(eval $(call stamp,$(TOP)/2_3_scan,$(TOP)/2_2_pdn.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/scan_top.tcl,))
+$(TOP)/2_3_scan.odb: $(TOP)/2_3_scan.hash $(TOP)/2_2_pdn.odb
+	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/2_2_pdn.odb $(OPENROAD) $(FLOW_DIR)/scripts/scan_top.tcl,$(TOP)/logs/2_3_scan.log)
+
+$(eval $(call stamp,$(TOP)/3_place,$(TOP)/2_3_scan.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/place_top.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
+$(TOP)/3_place.odb: $(TOP)/3_place.hash $(TOP)/2_3_scan.odb
+	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/2_3_scan.odb $(OPENROAD) $(FLOW_DIR)/scripts/place_top.tcl,$(TOP)/logs/3_place.log)
+
+# The congestion estimate is its own stage, stopped after 20 minutes.
+$(eval $(call stamp,$(TOP)/3_route_estimate,$(TOP)/3_place.hash $(FLOW_DIR)/scripts/route_estimate_top.tcl,$(THREADS)))
+$(TOP)/reports/3_route_estimate.rpt: $(TOP)/3_route_estimate.hash $(TOP)/3_place.odb
+	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/3_place.odb timeout 1200 $(OPENROAD) $(FLOW_DIR)/scripts/route_estimate_top.tcl,$(TOP)/logs/3_route_estimate.log)
+
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-pdn: $(TOP)/2_2_pdn.odb
+top-scan: $(TOP)/2_3_scan.odb
+top-place: $(TOP)/3_place.odb
+top-route-estimate: $(TOP)/reports/3_route_estimate.rpt
+top-abstract: $(BANK_VIEWS)/pbm_bank.lef

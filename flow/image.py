@@ -7,14 +7,32 @@ config.lef_files = lefs.split()
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (0/0)"
+config.produce_labels = False
+config.produce_lef_labels = False
+config.produce_special_routing = False
 
 view = pya.LayoutView()
-view.load_layout(def_path if False else globals()["def"], options, True)
+view.load_layout(globals()["def"], options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+
+# Cells show by their M1 pins and obstructions (SRAMs solid), blockages as red frames, so an
+# empty channel stays white. LEF cells have no outline of their own.
+shown = {"OUTLINE": (0x000000, 1), "M1": (0x2040a0, 0), "PLACEMENT_BLK": (0xd04040, 1)}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    style = shown.get(properties.source.split()[0])
+    properties.visible = style is not None
+    if style is not None:
+        properties.frame_color, properties.dither_pattern = style
+        properties.fill_color = properties.frame_color
+    view.set_layer_properties(layer, properties)
+    layer.next()
 view.zoom_fit()
 width = int(globals().get("width", "1400"))
 box = view.box()

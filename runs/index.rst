@@ -26,3 +26,21 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - not measured
      - not run
      - 9,052 (54%)
+   * - `bank_r2_place <bank_r2_place.rst>`_
+     - pbm_bank
+     - 3_2_groute_estimate
+     - +0.7 (placement estimate), -609.6 (global route)
+     - 0.0 (placement), -74.5 (global route)
+     - +11.9
+     - 8,656
+     - not run
+     - 9,140 (54%)
+   * - `top_r1_place <top_r1_place.rst>`_
+     - pbm_top
+     - 3_place
+     - -2,654 (bank-to-bank ring hop on budget views), -2,206 (register to register)
+     - -5,542
+     - -0.9
+     - not measured
+     - not run
+     - 150,085 (70%, with banks)

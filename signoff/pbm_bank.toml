@@ -1,6 +1,9 @@
 include = "signoff/pbm_bank.limits.toml"
 design = "designs/pbm_bank.json"
 
+[timing]
+max_fanout = 24
+
 [files]
 synth = "build/bank/1_synth.v"
 odb = "build/bank/6_final.odb"
@@ -53,6 +56,42 @@ load_ff = 5.0
 [[timing.port]]
 name = ["ring_*"]
 modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Control ring clock in scan shift
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Clocks from the top's H-tree tap and the ring's own tree
+[[timing.port]]
+name = ["core_clk", "ring_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# In scan shift the hub and ring ports keep their functional budgets
+[[timing.port]]
+name = ["rd_valid", "rd_index*", "wr_*", "lk_*", "free_*", "core_reset"]
+modes = ["shift"]
+input_ns = [0.020, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rd_data*", "rd_link*", "rd_desc*", "offer_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"

@@ -31,6 +31,69 @@ sdc = ["flow/sdc/pbm_top.sdc"]
 name = "shift"
 sdc = ["flow/sdc/pbm_top.sdc"]
 
+# Control ring clock in scan shift, where it keeps running
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Clocks and resets come from the chip's own buffers
+[[timing.port]]
+name = ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan, in both modes
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_ns = [0.020, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# In scan shift the functional ports keep their functional budgets
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["credit_valid*"]
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["eg_*", "credit_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.510]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["xoff*", "in_tready"]
+modes = ["shift"]
+output_ns = [0.0, 0.460]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

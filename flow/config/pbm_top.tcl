@@ -3,21 +3,31 @@
 set design pbm_top
 
 # synthesis
-set synth_flatten 1
+# The hierarchy is kept so that the floorplan can find the hub and the column merges by name.
+set synth_flatten 0
 set synth_vts {L R}
 set flop_vt L
 set synth_blackboxes {pbm_bank}
-set extra_lefs [list $::env(OUT_DIR)/../bank/pbm_bank.lef]
+set extra_lefs [list $::env(OUT_DIR)/bank_views/pbm_bank.lef]
 set extra_libs {}
+set bank_views [lmap corner {slow fast} { string cat $::env(OUT_DIR)/bank_views/pbm_bank_$corner.lib }]
 
 # placement and repair
 set flow_vts {L R SL}
 set place_density 0.60
+set route_layers M2-M7
 
 # floorplan
 set edge_strip 10.0
 set bank_channel 12.0
-set spine_height 40.0
+set spine_height 54.0
 set core_margin 1.08
 set tap_keepout 3.0
 set htree_width 2.0
+set hub_units {u_admit u_qm u_egress}
+set hub_density 0.55
+
+# power grid
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 25.0

@@ -191,7 +191,9 @@ foreach inst [concat $data_srams $desc_sram $link_sram] {
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
-# Soft blockages keep the placer out of the pin channels, whose tracks the SRAM pins need.
+# The pin channels get hard blockages, because global placement ignores soft ones and
+# filled the channels whose tracks the SRAM pins need.
+set channel_boxes {}
 foreach channel $channels {
   lassign $channel x_low x_high top bottom
   if {$bottom eq ""} {
@@ -199,7 +201,7 @@ foreach channel $channels {
   }
   set blockage [odb::dbBlockage_create $block [um $x_low] [um [expr {$core_y + $bottom}]] \
     [um $x_high] [um [expr {$core_y + $top + $macro_halo}]]]
-  $blockage setSoft
+  lappend channel_boxes [$blockage getBBox]
 }
 
 # pins
@@ -207,9 +209,27 @@ foreach {pin x} $pin_places {
   place_pin -pin_name $pin -layer M5 -location [list $x $die_height] -pin_size {0.024 0.216} -force_to_die_boundary
 }
 
-# taps; rows cut short beside the SRAMs are dropped
-cut_rows -endcap_master TAPCELL_ASAP7_75t_$flop_vt -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$flop_vt -endcap_master TAPCELL_ASAP7_75t_$flop_vt
+# rows
+# Rows cut short beside the SRAMs are dropped, and so are the rows inside the pin channels.
+# Their end caps would sit in the hard blockages, where the placer counts them off-row.
+set halo_args [list -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14]
+cut_rows -endcap_master TAPCELL_ASAP7_75t_$flop_vt {*}$halo_args
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach channel $channel_boxes {
+    if {[$box xMin] >= [$channel xMin] && [$box xMax] <= [$channel xMax] &&
+        [$box yMin] < [$channel yMax] && [$box yMax] > [$channel yMin]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
+# taps
+# tapcell cuts the rows again, by default with a 2 um halo and no minimum width. That left
+# untapped 11.3 um rows above the east SRAMs, so it gets the same settings as cut_rows.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$flop_vt -endcap_master TAPCELL_ASAP7_75t_$flop_vt \
+  {*}$halo_args
 
 report_design_area
 save_stage 2_1_floorplan

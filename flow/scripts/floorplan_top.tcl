@@ -1,4 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
+foreach corner {slow fast} view $bank_views {
+  read_liberty -corner $corner $view
+}
 
 read_kit_lefs
 read_verilog $::env(SYNTH_NETLIST)
@@ -7,9 +10,16 @@ set_flow_rc
 read_flow_sdc
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+file mkdir $out_dir/reports
+
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
 # bank abstract
@@ -20,29 +30,59 @@ if {$bank_master eq "NULL"} {
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
-# Banks in three columns. Row 0 is upright below the spine, rows 1 and 2 are
-# mirrored so that their pin edges face south, to the spine and the channel.
-set column_pitch [expr {$bank_width + $bank_channel}]
-set row_y [list $edge_strip \
-  [expr {$edge_strip + $bank_height + $spine_height}] \
-  [expr {$edge_strip + 2 * $bank_height + $spine_height + $bank_channel}]]
-set die_width [expr {2 * $edge_strip + 3 * $bank_width + 2 * $bank_channel}]
-set die_height [expr {[lindex $row_y 2] + $bank_height + $edge_strip}]
+# Bank corners sit on the 0.432 um grid in x, where the M5 pitch meets the site,
+# so the bank's M5 pins land on the top's tracks. In y they keep to row pairs.
+set column_x {}
+set x [snap_up $edge_strip 0.432]
+foreach column {0 1 2} {
+  lappend column_x $x
+  set x [snap_up [expr {$x + $bank_width + $bank_channel}] 0.432]
+}
+set row0_y [snap_up $edge_strip 0.54]
+set spine_y [expr {$row0_y + $bank_height}]
+set row1_y [snap_up [expr {$spine_y + $spine_height}] 0.54]
+set row2_y [snap_up [expr {$row1_y + $bank_height + $bank_channel}] 0.54]
+set row_y [list $row0_y $row1_y $row2_y]
+set spine_top $row1_y
+set die_width [snap_up [expr {[lindex $column_x 2] + $bank_width + $edge_strip}] 0.432]
+set die_height [snap_up [expr {$row2_y + $bank_height + $edge_strip}] 0.54]
 
-# The notch for the crypto engine takes the north-east corner above row 1, east of bank 7.
-set notch_x [expr {$edge_strip + 2 * $bank_width + 2 * $bank_channel}]
-set notch_y [expr {[lindex $row_y 1] + $bank_height + $bank_channel}]
-set spine_y [expr {$edge_strip + $bank_height}]
-puts [format "floorplan: bank %.3f x %.3f um, die %.3f x %.3f um, notch %.3f x %.3f um" \
-  $bank_width $bank_height $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
+# The crypto engine's notch is the north-east corner beside row 2, east of bank 7's channel.
+set notch_x [snap_up [expr {[lindex $column_x 1] + $bank_width + $bank_channel}] 0.432]
+set notch_y $row2_y
+puts [format "floorplan: bank %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um, notch %.3f x %.3f um" \
+  $bank_width $bank_height $die_width $die_height [expr {$spine_top - $spine_y}] \
+  [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
 
-set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
-set margin $core_margin
-set core [list $margin $margin [expr {$die_width - $margin}] $margin [expr {$die_width - $margin}] [expr {$notch_y - $margin}] \
-  [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] [expr {$die_height - $margin}] \
-  $margin [expr {$die_height - $margin}]]
-initialize_floorplan -site $kit_site -die_area $outline -core_area $core
+initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
+
+# notch
+# OpenROAD keeps a rectangular die here, so the notch is a hard placement
+# blockage with obstructions on every metal, and no pin or strap goes there.
+# The metal obstructions start one row pair up, so the rail along the notch's
+# south edge still feeds the row below it.
+odb::dbBlockage_create $block [um $notch_x] [um $notch_y] [um $die_width] [um $die_height]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [um $notch_x] [um [expr {$notch_y + 0.54}]] [um $die_width] [um $die_height]
+}
+
+# Rows beside the notch stop 0.54 um short of it, as they do at a bank.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [um $notch_y]} {
+    continue
+  }
+  lassign [$row getOrigin] x y
+  set sites [expr {([um [expr {$notch_x - 0.54}]] - $x) / [$row getSpacing]}]
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
 
 # banks
 set positions {
@@ -51,19 +91,16 @@ set positions {
   u_bank6 {0 2 MX} u_bank7 {1 2 MX}
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "pbm_bank"} {
-    if {![dict exists $positions [$inst getName]]} {
-      error "[$inst getName] has no position"
-    }
+  if {[[$inst getMaster] getName] eq "pbm_bank" && ![dict exists $positions [$inst getName]]} {
+    error "[$inst getName] has no position"
   }
 }
 dict for {name place} $positions {
   lassign $place column row orient
-  set x [expr {$edge_strip + $column * $column_pitch}]
-  place_macro -macro_name $name -location [list $x [lindex $row_y $row]] -orientation $orient
+  place_macro -macro_name $name -location [list [lindex $column_x $column] [lindex $row_y $row]] -orientation $orient
 }
 
-# halos round the banks keep the top's cells in the spine, channels and strip
+# bank halos
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -72,64 +109,126 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock taps: one at each bank's clock pin, on the side the pin faces
-proc pin_centre {inst name} {
-  set box [[$inst findITerm $name] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# clock taps, one beside each bank's clock pin on the side the pin faces
 set taps {}
 dict for {name place} $positions {
-  set inst [$block findInst $name]
-  lassign [pin_centre $inst core_clk] x y
+  set box [[[$block findInst $name] findITerm core_clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set outward [expr {[lindex $place 2] eq "R0" ? 1 : -1}]
   set tap_y [expr {$y + $outward * [um [expr {$tap_keepout / 2 + 1.0}]]}]
-  lappend taps $name $x $tap_y
+  dict set taps $name [list $x $tap_y]
   set half [um [expr {$tap_keepout / 2}]]
   odb::dbBlockage_create $block [expr {$x - $half}] [expr {$tap_y - $half}] [expr {$x + $half}] [expr {$tap_y + $half}]
 }
 
-# H-tree route on M6 and M7, held free of signal wires until the tree is built:
-# a trunk on M7 from the root under bank 1 to the spine's centre, an M6 branch
-# along the spine, an M7 riser over bank 4 to the row 2 channel and an M6 branch along it.
+# H-tree route on M6 and M7
+# It is held free of signal wires until the tree is built: an M7 trunk from the
+# root in the south strip over banks 1 and 4 to the row 2 channel, M6 branches
+# along the spine and the channel, and an M7 riser to each tap.
 set half [um [expr {$htree_width / 2}]]
-set centre_x [dict get $taps u_bank1]
-set centre_x [lindex [lrange $taps [expr {[lsearch $taps u_bank1] + 1}] end] 0]
-set spine_centre [um [expr {$spine_y + $spine_height / 2}]]
-set channel_centre [um [expr {[lindex $row_y 1] + $bank_height + $bank_channel / 2}]]
-set m6 [[ord::get_db_tech] findLayer M6]
-set m7 [[ord::get_db_tech] findLayer M7]
-set tap_xs [lmap {name x y} $taps { set x }]
-odb::dbObstruction_create $block $m7 [expr {$centre_x - $half}] 0 [expr {$centre_x + $half}] [expr {$channel_centre + $half}]
-odb::dbObstruction_create $block $m6 [expr {[lindex $tap_xs 0] - $half}] [expr {$spine_centre - $half}] \
-  [expr {[lindex $tap_xs 2] + $half}] [expr {$spine_centre + $half}]
-odb::dbObstruction_create $block $m6 [expr {[lindex $tap_xs 6] - $half}] [expr {$channel_centre - $half}] \
-  [expr {[lindex $tap_xs 7] + $half}] [expr {$channel_centre + $half}]
-foreach {name x y} $taps {
-  set branch [expr {$y < $channel_centre - [um $bank_channel] ? $spine_centre : $channel_centre}]
+set root_x [lindex [dict get $taps u_bank1] 0]
+set spine_centre [um [expr {($spine_y + $spine_top) / 2}]]
+set channel_centre [um [expr {$row1_y + $bank_height + ($row2_y - $row1_y - $bank_height) / 2}]]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+odb::dbObstruction_create $block $m7 [expr {$root_x - $half}] [um $edge_strip] [expr {$root_x + $half}] [expr {$channel_centre + $half}]
+odb::dbObstruction_create $block $m6 [expr {[lindex [dict get $taps u_bank0] 0] - $half}] [expr {$spine_centre - $half}] \
+  [expr {[lindex [dict get $taps u_bank2] 0] + $half}] [expr {$spine_centre + $half}]
+odb::dbObstruction_create $block $m6 [expr {[lindex [dict get $taps u_bank6] 0] - $half}] [expr {$channel_centre - $half}] \
+  [expr {[lindex [dict get $taps u_bank7] 0] + $half}] [expr {$channel_centre + $half}]
+dict for {name tap} $taps {
+  lassign $tap x y
+  set branch [expr {[string match {u_bank[67]} $name] ? $channel_centre : $spine_centre}]
   odb::dbObstruction_create $block $m7 [expr {$x - $half}] [expr {min($y, $branch) - $half}] \
     [expr {$x + $half}] [expr {max($y, $branch) + $half}]
 }
 set tap_report [open $out_dir/reports/2_1_taps.rpt w]
-puts $tap_report "bank x_um y_um"
-foreach {name x y} $taps {
-  puts $tap_report [format "%s %.3f %.3f" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+puts $tap_report "bank x_um y_um branch"
+dict for {name tap} $taps {
+  lassign $tap x y
+  set branch [expr {[string match {u_bank[67]} $name] ? "channel" : "spine"}]
+  puts $tap_report [format "%s %.3f %.3f %s" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $branch]
 }
 close $tap_report
 
-# pins: ingress and flow control west, egress and credits east below the notch,
-# ring, scan, clocks and resets south with the clock root under bank 1
+# hub at the spine's centre
+# The hub is an inclusive region sized from its own cells at the hub density,
+# the full height of the spine. Repair buffers stay free to leave it.
+set hub_area 0.0
+set hub_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach unit [concat $hub_units u_column1_merge] {
+    if {[string match $unit/* $name]} {
+      lappend hub_cells $inst
+      set hub_area [expr {$hub_area + [[$inst getMaster] getArea] / double($dbu) / $dbu}]
+      break
+    }
+  }
+}
+set hub_width [snap_up [expr {$hub_area / $hub_density / ($spine_top - $spine_y - 1.08)}] 0.432]
+set hub_x [expr {$root_x / double($dbu) - $hub_width / 2}]
+set hub [odb::dbRegion_create $block hub]
+odb::dbBox_create $hub [um $hub_x] [um [expr {$spine_y + 0.54}]] [um [expr {$hub_x + $hub_width}]] [um [expr {$spine_top - 0.54}]]
+foreach inst $hub_cells {
+  $hub addInst $inst
+}
+puts [format "floorplan: hub %d cells, %.0f um2, region %.3f x %.3f um at x %.3f" \
+  [llength $hub_cells] $hub_area $hub_width [expr {$spine_top - $spine_y - 1.08}] $hub_x]
+
+# column merges where columns 0 and 2 meet the spine, across their banks' rd_data pins
+foreach column {0 2} bank {u_bank0 u_bank2} {
+  set low 1e12
+  set high -1e12
+  foreach iterm [[$block findInst $bank] getITerms] {
+    if {[string match {rd_data*} [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set low [expr {min($low, [$box xMin])}]
+      set high [expr {max($high, [$box xMax])}]
+    }
+  }
+  set merge [odb::dbRegion_create $block column${column}_merge]
+  odb::dbBox_create $merge $low [um [expr {$spine_y + 0.54}]] $high [um [expr {$spine_top - 0.54}]]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_column${column}_merge/* [$inst getName]]} {
+      $merge addInst $inst
+      incr count
+    }
+  }
+  puts [format "floorplan: column %d merge, %d cells, x %.3f to %.3f um" $column $count \
+    [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+
+# pins
+# Ingress and XOFF on the west and egress and credits on the east, both centred
+# on the spine. Clocks and resets sit at the root in the middle of the south
+# edge, with the ring and scan to the east of them.
 set spine_low [expr {$spine_y - 30.0}]
-set spine_high [expr {$spine_y + $spine_height + 30.0}]
+set spine_high [expr {$spine_top + 30.0}]
+set root [expr {$root_x / double($dbu)}]
 set_io_pin_constraint -region left:$spine_low-$spine_high -pin_names [get_ports {in_* xoff*}]
 set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [get_ports {eg_* credit_*}]
-set root_x [expr {$centre_x / double($dbu)}]
-set_io_pin_constraint -region bottom:[expr {$root_x - 4}]-[expr {$root_x + 4}] -pin_names [get_ports {core_clk ring_clk core_rst_n ring_rst_n}]
-set_io_pin_constraint -region bottom:[expr {$root_x + 10}]-[expr {$root_x + 60}] -pin_names [get_ports {ring_* scan_*}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+set_io_pin_constraint -region bottom:[expr {$root - 8}]-[expr {$root - 2}] -pin_names [get_ports {ring_clk core_rst_n ring_rst_n}]
+set_io_pin_constraint -region bottom:[expr {$root + 6}]-[expr {$root + 40}] -pin_names [get_ports {ring_in_* ring_out_* scan_*}]
+place_pin -pin_name core_clk -layer M7 -location [list $root 0] -pin_size {0.064 0.256} -force_to_die_boundary
+place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
 
 # taps and endcaps of the top's own rows
 cut_rows -endcap_master TAPCELL_ASAP7_75t_$flop_vt -halo_width_x 0.54 -halo_width_y 0.54 -row_min_width 14
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$flop_vt -endcap_master TAPCELL_ASAP7_75t_$flop_vt
+
+set notch_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > [um $notch_x] && [$box yMax] > [um $notch_y]} {
+    incr notch_rows
+  }
+}
+if {$notch_rows} {
+  error "$notch_rows rows reach into the notch"
+}
 
 report_design_area
 save_stage 2_1_floorplan

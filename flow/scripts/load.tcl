@@ -16,9 +16,21 @@ foreach lib [kit_libs SS $flow_vts] {
 foreach lib [kit_libs FF $flow_vts] {
   read_liberty -corner fast $lib
 }
+# STA keeps one library per name, so the fast corner took the slow corner's SRAM views
+# (STA-1140). Each corner now reads its own renamed copy.
+file mkdir $out_dir/lib
 foreach lib [kit_sram_libs] {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast $lib
+  set name [file rootname [file tail $lib]]
+  set source [open $lib]
+  set text [read $source]
+  close $source
+  foreach corner {slow fast} {
+    set copy $out_dir/lib/${name}_$corner.lib
+    set sink [open $copy w]
+    puts -nonewline $sink [regsub "library\\s*\\(\\s*$name\\s*\\)" $text "library(${name}_$corner)"]
+    close $sink
+    read_liberty -corner $corner $copy
+  }
 }
 foreach lib $extra_libs {
   read_liberty -corner slow $lib

@@ -9,8 +9,9 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # rails and straps, with the block's supply pins on M5
-# The rails reach M5 through stacked vias. With M3 straps added, pdngen could not
-# repair the M3 channels between the SRAMs (PDN-0179) and stopped.
+# The rails reach M5 through stacked vias, and there are no M3 straps. M3 runs parallel to
+# M5, so M3 straps meet nothing above them without M4 straps, and pdngen stops (PDN-0179).
+# M4 straps would cross the SRAM pins' M4 escape into the channels.
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

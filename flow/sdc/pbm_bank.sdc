@@ -34,6 +34,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The fanout limit makes repair build balanced trees for scan_en (3,435 loads) and the other
+# wide selects. It stays above the tree builder's default cluster of 20 sinks.
+set_max_fanout 24 [current_design]
 
 # port groups
 set hub_inputs [get_ports {core_reset rd_valid rd_index[*] wr_valid wr_index[*] lk_valid lk_index[*] free_valid free_index[*] wr_data[*] wr_desc[*] lk_data[*]}]

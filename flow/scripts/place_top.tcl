@@ -1,0 +1,129 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+foreach corner {slow fast} view $bank_views {
+  read_liberty -corner $corner $view
+}
+
+load_stage $::env(IN_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set report $out_dir/reports/3_place.rpt
+file mkdir [file dirname $report]
+
+# The top routes signals on M2 to M7, where the bank stops at M5.
+set_routing_layers -signal $route_layers -clock $route_layers
+set_global_routing_layer_adjustment $route_layers 0.25
+
+# global placement
+global_placement -timing_driven -routability_driven -skip_io -density $place_density
+
+# scan chains
+# Chain k runs from scan_in[k] through a quarter of the top's scan flops to a
+# lockup latch and on into u_bank(2k). The RTL joins scan_in[k] to that bank
+# directly, so the bank's pin is moved to the latch. Flops are split into
+# quarters by x, and each quarter goes to the chain whose bank lies that way.
+proc net_of_port {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$net eq "NULL"} {
+    error "port $name has no net"
+  }
+  return $net
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+if {[llength $flops] < 4} {
+  error "no scan flops to stitch"
+}
+set chains {}
+foreach k {0 1 2 3} {
+  set bank_pin [[$block findInst u_bank[expr {2 * $k}]] findITerm scan_in]
+  set box [$bank_pin getBBox]
+  lappend chains [list $k [expr {[$box xMin] / double($dbu)}] $bank_pin]
+}
+set chains [lsort -real -index 1 $chains]
+set flops [lsort -real -index 1 $flops]
+set quarter [expr {([llength $flops] + 3) / 4}]
+set band_height 5.4
+
+foreach chain $chains index {0 1 2 3} {
+  lassign $chain k bank_x bank_pin
+  set group [lrange $flops [expr {$index * $quarter}] [expr {($index + 1) * $quarter - 1}]]
+
+  # serpentine in 5.4 um bands from the south edge up
+  set bands {}
+  foreach flop $group {
+    dict lappend bands [expr {int([lindex $flop 2] / $band_height)}] $flop
+  }
+  set order {}
+  set eastward 1
+  foreach key [lsort -integer [dict keys $bands]] {
+    set band [lsort -real -index 1 [dict get $bands $key]]
+    if {!$eastward} {
+      set band [lreverse $band]
+    }
+    set eastward [expr {!$eastward}]
+    foreach flop $band {
+      lappend order [lindex $flop 0]
+    }
+  }
+
+  set scan_in [net_of_port scan_in\[$k\]]
+  $bank_pin disconnect
+  set previous $scan_in
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
+    set previous [$output getNet]
+  }
+
+  # The latch is transparent while the clock is low, so the bank's first flop,
+  # on another tap, samples a value that changed half a cycle earlier.
+  set lockup [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$flop_vt] scan_lockup_$k]
+  [$lockup findITerm D] connect $previous
+  [$lockup findITerm CLK] connect [net_of_port core_clk]
+  set bank_net [odb::dbNet_create $block scan_bank_in_$k]
+  [$lockup findITerm Q] connect $bank_net
+  $bank_pin connect $bank_net
+  set box [$bank_pin getBBox]
+  set offset [expr {round(2.16 * $dbu)}]
+  if {[[$bank_pin getInst] getOrient] eq "R0"} {
+    $lockup setLocation [$box xMin] [expr {[$box yMax] + $offset}]
+  } else {
+    $lockup setLocation [$box xMin] [expr {[$box yMin] - $offset}]
+  }
+  $lockup setPlacementStatus PLACED
+  puts "scan: chain $k of [llength $order] top flops, then u_bank[expr {2 * $k}] and u_bank[expr {2 * $k + 1}]"
+}
+global_connect
+
+# repair and legalize
+# scan_en reaches about 10,000 flops. A fanout limit makes repair_design build
+# it as a tree, where a slew repair alone chains buffers in series.
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+buffer_ports
+repair_design
+detailed_placement
+check_placement
+
+# reports
+tee -file $report {report_worst_slack -max -digits 1}
+tee -append -file $report {report_tns -digits 1}
+tee -append -file $report {report_worst_slack -min -digits 1}
+tee -append -file $report {report_design_area}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $report {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1}
+tee -append -file $report {report_checks -path_delay min -group_path_count 3 -digits 1}
+
+save_stage 3_place
+write_def $out_dir/3_place.def
