@@ -237,11 +237,17 @@ arrival. The SRAMs' 50 ps hold is repaired inside the bank.
      - 300, 0
    * - ``ring_*``, ``ring_reset``
      - ``ring_clk``
-     - 4,000, 0
-     - 4,000, 0
+     - 6,000, 0
+     - 6,000, 0
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
-5 fF. ``scan_out`` leaves the lockup latch half a cycle after the edge, so in
+5 fF. The ring budgets are 6 ns each way, tighter than the top's 4 ns,
+because the ring runs from one bank's output register straight into the next
+bank's input register. Each bank keeps 4 ns of the 10 ns period and the wire
+between them the other 2 ns. The first top placement (top_r1_place) showed
+the hop failing by 2 ns with 4 ns budgets on both sides.
+
+``scan_out`` leaves the lockup latch half a cycle after the edge, so in
 ``func`` its 300 ps still fits (512 + 50 + 300 ps). Crossings between
 ``core_clk`` and ``ring_clk`` are bounded at 1 ns with
 ``set_max_delay -ignore_clock_latency``.
@@ -367,5 +373,5 @@ Liberty view written from the bank's port budgets (``make top-abstract``).
 Each hub input has a setup of 1,024 - 500 = 524 ps and a hold of 20 ps, and
 each hub output a clock to output of 524 ps at the slow corner and 0 ps at the
 fast corner, at the budgeted 5 fF load. Scan ports have 724 ps, and ring ports
-6,000 ps against ``ring_clk``. Every figure at the top that crosses a bank is
+4,000 ps against ``ring_clk``. Every figure at the top that crosses a bank is
 therefore an estimate against the budgets, not against the placed bank.

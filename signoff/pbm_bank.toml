@@ -56,8 +56,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["ring_*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -92,8 +92,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["ring_*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

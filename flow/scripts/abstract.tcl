@@ -22,7 +22,7 @@ set budgets {
   rd_* {core_clk 524 0}
   offer_* {core_clk 524 0}
   scan_* {core_clk 724 20}
-  ring_* {ring_clk 6000 0}
+  ring_* {ring_clk 4000 0}
 }
 
 # ports, grouped into buses

@@ -63,9 +63,11 @@ set_output_delay {*}$core_ref -max 300 $scan_outputs
 set_output_delay {*}$core_ref -min 0 $scan_outputs
 
 # control ring
-set_input_delay {*}$ring_ref -max 4000 $ring_inputs
+# A ring hop from one bank to the next has no register between them, so each
+# side keeps 4 ns of the 10 ns period and the wire gets the rest.
+set_input_delay {*}$ring_ref -max 6000 $ring_inputs
 set_input_delay {*}$ring_ref -min 0 $ring_inputs
-set_output_delay {*}$ring_ref -max 4000 $ring_outputs
+set_output_delay {*}$ring_ref -max 6000 $ring_outputs
 set_output_delay {*}$ring_ref -min 0 $ring_outputs
 
 # clock crossings
