@@ -34,8 +34,8 @@ covers it.
      - high
      - The scheduler holds a host on one queue from a packet's first cell to
        its last. While that queue is empty the host is skipped.
-     - ``hold``: two classes to one host, the first packet throttled to one
-       cell in two cycles
+     - ``two_class``: two classes to one host, the first packet throttled to
+       one cell in two cycles
    * - O3
      - A pick whose head is in a bank with a full staging FIFO and a write due
        is withdrawn after the credit and count were spent, so cells leave out
@@ -61,7 +61,7 @@ covers it.
      - A pick of a sub-list's only cell marks it empty, and an enqueue into an
        empty sub-list sets the head and writes no link. The free is sent at
        edge 6, and writes to one index stay in order in the staging FIFO.
-     - message model; ``cut_through`` with immediate index reuse
+     - message model; ``reuse`` with cut-through and immediate index reuse
    * - L2
      - Hosts out of credit, lossy queues fill to the packet reserve, then a
        lossless packet finds one free cell and is dropped while its XOFF bit
@@ -88,7 +88,7 @@ covers it.
        TLAST and counts them. The core reloads the ring settings before
        ``in_tready`` rises, and a ring reset alone sends the reset values to
        the core the same way.
-     - ``core_reset``, ``ring_reset``, ``both_resets``
+     - ``core_reset``, ``ring_reset``, ``reset_sweep`` (both together)
    * - B1
      - The port delays were taken as counted from the clock port, so a
        600 ps insertion delay would break egress setup and ingress hold.
@@ -110,7 +110,8 @@ covers it.
      - medium
      - The top is counted at its first synthesis and the spine is sized from
        that count. Read returns are ORed per column of banks.
-     - first synthesis count in the runs table
+     - first synthesis count in the runs table (top_r1_place: 55,563
+       cells, three times the estimate; still open)
    * - R1
      - One queue drains at one cell per cycle. Sub-list 0 holds A (bank 2)
        then E (bank 5). With four sub-lists, E must be picked at edge 6, when
@@ -120,7 +121,10 @@ covers it.
      - Five sub-lists per queue, so every head is in its register a cycle
        before its next pick. The chase loop stays four cycles and one queue
        still runs at one cell per cycle.
-     - pipeline model; ``hot_bank``; ``single_queue``
+     - pipeline model, whose stall-off variant overflows; ``hot_bank`` and
+       ``single_queue``. The bench has not yet filled a link FIFO from the
+       ports (highest STAGE_MAX seen is 1), so the stall is shown by the
+       model only
    * - R2
      - A lossless queue over its dynamic threshold drops the MAC's next
        packet, already begun, with most of the buffer free. A slowing host
@@ -136,7 +140,7 @@ covers it.
      - medium
      - Each bank keeps up to eight offers outstanding, and the first-beat
        rule reserves 16 cells for indices in flight (P = 144 + 16).
-     - ``fill``: buffer full and drained again
+     - ``lossless`` (F brought down to 173); not yet run with F below P
    * - S2
      - The pick of a sub-list's only cell and an enqueue into the same
        sub-list are registered on the same edge. The enqueue would write a

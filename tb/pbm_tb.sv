@@ -277,6 +277,7 @@ module pbm_tb;
   int          discards_exp = 0;
   int          delivered_packets = 0;
   int          delivered_cells = 0;
+  int          unsure_packets = 0;
   int          host_delivered [8];
 
   // timestamps
@@ -334,6 +335,12 @@ module pbm_tb;
   int          credit_pct [8];
   int          credit_cap = 200;
   bit [7:0]    credit_once = '0;
+
+  // highest occupancy since the last core reset, and since the last
+  // STAGE_MAX reading, with the cell fields of that reading
+  longint      peak_cells = 0;
+  longint      window_peak = 0;
+  int          cell_stage_seen [8];
 
   // measurements
   bit          measure_on = 1'b0;
@@ -521,6 +528,8 @@ module pbm_tb;
       pkt_outcome[slot] = outcome;
       pkt_stamp[slot] = cycle;
       pkt_resolved[slot] = (outcome != EITHER);
+      if (outcome == EITHER)
+        unsure_packets++;
       if (outcome == DROP) begin
         pkt_state[slot] = DROPPED;
         drops_exp[class_id]++;
@@ -814,6 +823,10 @@ module pbm_tb;
     discards_exp = 0;
     discard_mode = 1'b1;
     stamp_known = 1'b0;
+    peak_cells = 0;
+    window_peak = 0;
+    for (int b = 0; b < 8; b++)
+      cell_stage_seen[b] = 0;
   endtask
 
   // ------------------------------------------------------------------
@@ -925,6 +938,10 @@ module pbm_tb;
 
   task automatic store_history();
     int index;
+    if (adm_total + unk_total - left_total > peak_cells)
+      peak_cells = adm_total + unk_total - left_total;
+    if (adm_total + unk_total - left_total > window_peak)
+      window_peak = adm_total + unk_total - left_total;
     index = int'(cycle % HIST);
     hist_adm[index] = adm_total;
     hist_left[index] = left_total;
@@ -1574,20 +1591,41 @@ module pbm_tb;
         fail($sformatf("%s: bank %0d FREE reads %0d, expected 256", where, b, value[b]));
   endtask
 
+  // While fewer than 224 cells are held, even a bank that holds all of them
+  // has more than 16 free, so no cell write may be staged. The cell field of
+  // STAGE_MAX must then not move between two readings taken with the core
+  // quiet.
   task automatic check_stage_max(string where);
+    int index [];
     int value;
-    for (int b = 0; b < 8; b++) begin
-      ring_read(b + 1, 8'h04, value);
-      $display("%s: bank %0d STAGE_MAX link %0d cell %0d", where, b, (value >> 4) & 15, value & 15);
-      if (((value >> 4) & 15) > STAGE_LIMIT || (value & 15) > STAGE_LIMIT)
+    bit quiet;
+    quiet = window_peak < 224;
+    index = new[8];
+    foreach (index[b])
+      index[b] = ring_post(128 | (b + 1), 8'h04, 0, 1'b0, 1'b0);
+    ring_wait_all();
+    foreach (index[b]) begin
+      value = fr_state[index[b]] == FR_BACK ? fr_back2[index[b]] : -1;
+      $display("%s: bank %0d STAGE_MAX link %0d cell %0d, peak %0d cells, %0d since the last reading", where, b,
+               (value >> 4) & 15, value & 15, peak_cells, window_peak);
+      if (value < 0)
+        fail($sformatf("%s: bank %0d STAGE_MAX read lost", where, b));
+      else if (((value >> 4) & 15) > STAGE_LIMIT || (value & 15) > STAGE_LIMIT)
         fail($sformatf("%s: bank %0d staging occupancy %02h beyond its depth", where, b, value));
+      else if (quiet && (value & 15) != cell_stage_seen[b])
+        fail($sformatf("%s: bank %0d cell staging went from %0d to %0d with at most %0d cells held", where, b,
+                       cell_stage_seen[b], value & 15, window_peak));
+      if (value >= 0)
+        cell_stage_seen[b] = value & 15;
     end
+    window_peak = adm_total + unk_total - left_total;
   endtask
 
   task automatic finish_run();
     drain();
     check_status("end of run");
     check_banks_free("end of run");
+    check_stage_max("end of run");
     $display("summary: %0d packets and %0d cells delivered, drops %0d %0d %0d %0d, discards %0d, core resets %0d, xoff checks %0d, ring frames %0d",
              delivered_packets, delivered_cells, drops_exp[0], drops_exp[1], drops_exp[2], drops_exp[3],
              discards_exp, core_resets, xoff_checks, ring_frames_done);
@@ -1834,6 +1872,34 @@ module pbm_tb;
     end
     gen_any_bytes_pct = 40;
     wait_mac_idle();
+
+    // one and two cells back to back on hosts 4 to 7, with the same class
+    // of host - 4 now and then
+    for (int h = 0; h < 8; h++)
+      credit_mode[h] = 1;
+    for (int i = 0; i < 480; i++) begin
+      int host;
+      host = 4 + (i / 120);
+      if (i % 6 == 5)
+        host = host - 4;
+      plan(host, (i / 30) % 4, rnd_range(1, 2), chance(10) ? 1 : 0);
+    end
+    wait_mac_idle();
+
+    // the same pairs with credit trickled, so both queues of a pair back up
+    // and drain together
+    credits_all(2);
+    for (int h = 0; h < 8; h++)
+      credit_pct[h] = 45;
+    for (int i = 0; i < 600; i++) begin
+      int host;
+      host = (i / 150) + (i % 2 == 0 ? 4 : 0);
+      plan(host, (i / 50) % 4, chance(15) ? rnd_range(3, 12) : rnd_range(1, 2), 0);
+    end
+    wait_mac_idle();
+    credits_all(1);
+    wait_core(400);
+
     // several hosts, credits granted in bursts
     credits_all(2);
     for (int h = 0; h < 8; h++)
@@ -1897,13 +1963,191 @@ module pbm_tb;
     check_stage_max("hot bank");
   endtask
 
-  // host 3 idle with no credit, host 4 idle with credit
+  // Bank FREE read over and over while traffic moves it. The high byte of a
+  // value that never exceeds 256 can only read 0 or 1, even when torn.
+  bit sampling = 1'b0;
+  int samples = 0;
+
+  task automatic sample_bank_free();
+    int low;
+    int high;
+    int again;
+    while (sampling) begin
+      for (int b = 0; b < 8; b++) begin
+        low = ring_post(128 | (b + 1), 8'h02, 0, 1'b0, 1'b0);
+        high = ring_post(128 | (b + 1), 8'h03, 0, 1'b0, 1'b0);
+        again = ring_post(128 | (b + 1), 8'h04, 0, 1'b0, 1'b0);
+        ring_wait(again);
+        samples++;
+        if (fr_state[low] != FR_BACK || fr_state[high] != FR_BACK || fr_state[again] != FR_BACK)
+          fail($sformatf("bank %0d status read lost", b));
+        else if (fr_back2[high] > 1)
+          fail($sformatf("bank %0d FREE high byte reads %02h", b, fr_back2[high]));
+        else if (((fr_back2[again] >> 4) & 15) > STAGE_LIMIT || (fr_back2[again] & 15) > STAGE_LIMIT)
+          fail($sformatf("bank %0d STAGE_MAX reads %02h", b, fr_back2[again]));
+      end
+    end
+  endtask
+
+  // Held cells against the sum of the bank FREE registers, once quiet
+  task automatic check_banks_sum(string where);
+    int node [];
+    int address [];
+    int value [];
+    longint total;
+    wait_core(RECOVERY + 20);
+    node = new[8];
+    address = new[8];
+    foreach (node[i]) begin
+      node[i] = i + 1;
+      address[i] = 8'h02;
+    end
+    read16_many(node, address, value);
+    total = 0;
+    foreach (value[b]) begin
+      total += value[b];
+      if (value[b] < 0 || value[b] > BANK_CELLS)
+        fail($sformatf("%s: bank %0d FREE reads %0d", where, b, value[b]));
+    end
+    $display("%s: bank FREE %0d %0d %0d %0d %0d %0d %0d %0d", where, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
+    if (total != TOTAL - (adm_total - left_total))
+      fail($sformatf("%s: bank FREE adds up to %0d with %0d cells held", where, total, adm_total - left_total));
+  endtask
+
+  // Every queue passes a few hundred cells with ALPHA 1/16 and the meter
+  // floor at 255, so T is about 124 cells while no queue holds more than a
+  // few. Each first beat is then a sure admit and nothing may be dropped.
+  task automatic tight_thresholds();
+    int drops_before;
+    int unsure_before;
+    longint cells_before [32];
+    longint fewest;
+    ring_write(0, 8'h03, 8'hFF);
+    for (int c = 0; c < 4; c++)
+      ring_write(0, 8'h04 + c, 8'h01);
+    wait_core(RECOVERY + 50);
+    credits_all(1);
+    drops_before = drops_exp[0] + drops_exp[1] + drops_exp[2] + drops_exp[3];
+    unsure_before = unsure_packets;
+    for (int q = 0; q < 32; q++)
+      cells_before[q] = qadm[q];
+    gen_hosts = 8'hFF;
+    gen_classes = 4'hF;
+    gen_size_mode = 1;
+    gen_size_min = 1;
+    gen_size_max = 4;
+    gen_gap_pct = 8;
+    sampling = 1'b1;
+    fork
+      sample_bank_free();
+    join_none
+    gen_enable = 1'b1;
+    wait_core(11000);
+    stop_traffic();
+    sampling = 1'b0;
+    gen_gap_pct = 0;
+    gen_size_mode = 0;
+    wait_core(200);
+
+    fewest = 64'h7FFF_FFFF;
+    for (int q = 0; q < 32; q++)
+      if (qadm[q] - cells_before[q] < fewest)
+        fewest = qadm[q] - cells_before[q];
+    $display("tight thresholds: at least %0d cells through every queue, %0d unsure first beats, %0d bank FREE samples",
+             fewest, unsure_packets - unsure_before, samples);
+    if (fewest < 200)
+      fail($sformatf("tight thresholds: a queue passed only %0d cells", fewest));
+    if (unsure_packets != unsure_before)
+      fail("tight thresholds: an admission was not certain");
+    if (drops_exp[0] + drops_exp[1] + drops_exp[2] + drops_exp[3] != drops_before)
+      fail("tight thresholds: packets dropped far below every threshold");
+    check_status("tight thresholds");
+    check_stage_max("tight thresholds");
+  endtask
+
+  // Rounds that run the buffer down to a few tens of free cells. Host 0
+  // holds about 1,880 cells, a largest packet is admitted just above P while
+  // host 0 is stopped, and host 0 drains again for the last 40 cells, so
+  // cell writes meet reads with few free indices left. Host 0's credit is
+  // kept short to stop its drain within a few cycles.
+  task automatic exhaustion_rounds(int rounds);
+    int guard;
+    ring_write(0, 8'h02, 8'h0F);
+    for (int c = 0; c < 4; c++)
+      ring_write(0, 8'h04 + c, 8'h10);
+    ring_write(0, 8'h03, 8'h20);
+    wait_core(RECOVERY + 50);
+    credits_all(0);
+    credit_cap = 12;
+    mac_reaction = 2;
+    while (free_now() > 170 + MAX_CELLS) begin
+      plan(0, rnd_range(0, 3), MAX_CELLS, 0);
+      wait_mac_idle();
+    end
+    if (free_now() > 170) begin
+      plan(0, 0, int'(free_now()) - 168, 0);
+      wait_mac_idle();
+    end
+    check_banks_sum("held buffer");
+
+    for (int round = 0; round < rounds; round++) begin
+      int tail;
+      // bring F to exactly 161, one credit at a time for the last cells
+      credit_mode[0] = 1;
+      guard = 0;
+      while (free_now() < 140 && guard < 2000) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      credit_mode[0] = 0;
+      wait_core(40);
+      while (free_now() < P_RESERVE + 1 && guard < 4000) begin
+        credit_once[0] = 1'b1;
+        wait_core(12);
+        guard++;
+      end
+      wait_core(20);
+      tail = rnd_range(4, 40);
+      plan(0, round % 4, MAX_CELLS, 0);
+      plan(0, (round + 1) % 4, rnd_range(1, 20), 0);
+      guard = 0;
+      while (!(mac_busy && mac_k >= MAX_CELLS - tail) && guard < 2000) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      credit_mode[0] = 1;
+      wait_mac_idle();
+    end
+    credit_cap = 200;
+    mac_reaction = 0;
+    drain();
+    $display("exhaustion: %0d rounds, lossless drops %0d %0d %0d %0d", rounds, drops_exp[0], drops_exp[1], drops_exp[2], drops_exp[3]);
+    check_banks_free("after exhaustion");
+    check_stage_max("after exhaustion");
+    check_status("after exhaustion");
+  endtask
+
+  // Host 3 idle with no credit, host 4 idle with credit. The hosts are busy
+  // for the first part of the wait, and quiet for the last 20,000 cycles.
   task automatic test_idle_host();
     int admitted3;
     int dropped3;
+    longint start;
+    start = cycle;
+    tight_thresholds();
+    exhaustion_rounds(40);
+    ring_write(0, 8'h02, 8'h00);
+    ring_write(0, 8'h03, 8'h20);
     credits_all(0);
     credit_mode[4] = 1;
-    wait_core(100000);
+    wait_core(RECOVERY + 50);
+    if (cycle - start > 80000)
+      fail("idle host: busy part overran the wait");
+    while (cycle - start < 100000)
+      @(posedge core_clk);
+    for (int h = 0; h < 8; h++)
+      host_delivered[h] = 0;
+    dropped3 = drops_exp[0];
     for (int i = 0; i < 50; i++) begin
       plan(3, 0, 8, 0);
       plan(4, 1, 8, 0);
@@ -1911,11 +2155,10 @@ module pbm_tb;
     wait_mac_idle();
     wait_core(100);
     admitted3 = 0;
-    dropped3 = 0;
     for (int i = qhead[12]; i != qtail[12]; i++)
       if (pkt_outcome[qbuf[12][i % QDEPTH] % SLOTS] == ADMIT)
         admitted3++;
-    dropped3 = drops_exp[0];
+    dropped3 = drops_exp[0] - dropped3;
     $display("idle host: host 3 class 0 has %0d packets admitted at once, %0d dropped; host 4 %0d delivered",
              admitted3, dropped3, host_delivered[4]);
     if (admitted3 == 0)
@@ -2370,6 +2613,7 @@ module pbm_tb;
       host_delivered[h] = 0;
       bank_scratch[h] = 0;
       host_last_accept[h] = 0;
+      cell_stage_seen[h] = 0;
     end
     for (int c = 0; c < 4; c++) begin
       drops_exp[c] = 0;
