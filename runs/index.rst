@@ -44,3 +44,6 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - not measured
      - not run
      - 150,085 (70%, with banks)
+
+The function checks (bench, coverage and mutants at both levels) are in
+`function_r1 <function_r1.rst>`_.

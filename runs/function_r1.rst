@@ -1,0 +1,51 @@
+function_r1: testbench, coverage and mutants at both levels
+===========================================================
+
+The sign-off's function checks were run on the RTL of this landing
+(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``,
+four jobs). Both benches pass, and the top's goals on throughput and latency
+are met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - pbm_bank
+     - pbm_top
+   * - bench (12 runs, bank as ``dut.u_bank0`` and its own unit bench)
+     - pass
+     - pass, 1.000 cells per cycle in and out, 7 cycles credit to beat
+   * - coverage (lines, branches, 90% each)
+     - pass (98.8% and 97.6% from the top's bench alone)
+     - pass
+   * - mutants, all modules (26 of 30)
+     - pass
+     - 21 of 30, then 22 of 30 after the bench was strengthened
+   * - mutants, control logic (14 of 20)
+     - pass
+     - 17 of 20, then 18 of 20
+
+The first top mutation run left nine survivors over all modules. The bench
+was then given checks that follow from the interface: the cell field of every
+bank's ``STAGE_MAX`` must stay 0 while every bank has free cells, every one of
+the 32 queues is run past a tight threshold with zero drops required, the
+buffer is driven down to F = 161 with 144-cell lossless packets, and
+cut-through runs on hosts 4 to 7. That caught a bank choice that writes into
+the bank being read and a queue length that never falls.
+
+The rest survive for one of three reasons:
+
+- The staging stall (two mutants) acts only when a link FIFO is full. The
+  highest link occupancy reached from the ports is 3 of 4.
+- The cell FIFO and the offers (four mutants) matter only when a cell write
+  must be staged, which needs every bank but the one being read to run out of
+  offers. At 2,031 cells held the banks still had about two free cells each,
+  so the cell field stayed 0.
+- Two change link and descriptor bits that are written as zero and never
+  reach a port. One changes the status crossing of one bank in a way a
+  zero-delay simulation does not show, and one touches the single-cell flag
+  of one sub-list that the traffic did not reach in the right state.
+
+The stall is covered by the pipeline model, whose variant without the stall
+overflows a FIFO. The top's mutant bar is open and listed in
+signoff/pending.
