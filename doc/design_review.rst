@@ -1,10 +1,10 @@
 BIRR-PBM design review
 ======================
 
-The plan was reviewed by engineers who had only the requirements and the plan,
-and who were asked to break it with worked cases. A second reading of the plan
-added R1 and R2, and our own reading of the specification while writing it
-added S1 to S4. Each row gives the failing case, its severity, the fix that is
+The first architecture was reviewed by engineers who had only the requirements
+and that architecture, and who were asked to break it with worked cases. A
+second reading of the architecture added R1 and R2, and our own reading of the
+specification while writing it added S1 to S4. Each row gives the failing case, its severity, the fix that is
 now in the specification, and the bench run (``+test=NAME``) or flow run that
 covers it.
 

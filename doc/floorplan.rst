@@ -303,7 +303,7 @@ resets, about 900 um2) fits beside the hub at either end of the spine.
 With the 145.10 x 120.69 um bank the die is 480.38 um wide and 10.26 + 3 x
 120.69 + 54.27 + 12.15 + 10 = 449.28 um tall, on the row grid. The notch is
 155.52 x 131.22 um, from 12.15 um east of bank 7 and from the bottom of row 2.
-The plan's 510 um height assumed a square bank, and the bank came out shorter.
+The first estimate of a 510 um height assumed a square bank, and the bank came out shorter.
 
 OpenROAD keeps a rectangular die here, so the notch is a hard placement
 blockage with routing obstructions on M1 to M9, and the rows beside it stop

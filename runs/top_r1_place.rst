@@ -15,7 +15,7 @@ Synthesis
 ---------
 
 The top is 55,563 cells and 7,163 um2 with its hierarchy kept (53,197 cells
-and 7,038 um2 flat), of which 10,211 are flops. The plan estimated 17,000, and
+and 7,038 um2 flat), of which 10,211 are flops. The first estimate was 17,000, and
 the specification's ceiling for a synthesized netlist is 1.5 x 34,000 =
 51,000, so both netlists are over it. The queue manager's sub-list pointers
 set the count.
