@@ -19,6 +19,7 @@ set place_density 0.62
 set core_utilization 0.53
 set data_channel 18.0
 set stack_channel 7.0
+set stack_gap 1.08
 set macro_halo 1.0
 set pin_pitch 0.096
 set pin_group_gap 0.48

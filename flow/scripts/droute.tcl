@@ -18,4 +18,4 @@ if {[file exists $out_dir/reports/5_2_route_drc.rpt]} {
   set drc_count [regexp -all {violation type} [read $drc]]
   close $drc
 }
-tee -append -file $report {puts "detailed route: $drc_count violations left"}
+tee -append -file $report [list puts "detailed route: $drc_count violations left"]

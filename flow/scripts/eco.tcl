@@ -30,7 +30,8 @@ remove_fillers
 set_routing_layers -signal $route_layers -clock $route_layers
 set_global_routing_layer_adjustment $route_layers $route_adjustment
 global_route -start_incremental
-repair_design
+# Sign-off read six of the bank's pins 3% over the slew limit after the last ECO.
+repair_design -slew_margin 5
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
@@ -57,7 +58,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-tee -append -file $report {puts "eco: [dict size $touched] nets rerouted"}
+tee -append -file $report [list puts "eco: [dict size $touched] nets rerouted"]
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_3_congestion.rpt
 detailed_route -output_drc $out_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
 
@@ -79,6 +80,6 @@ if {[file exists $out_dir/reports/5_3_eco_drc.rpt]} {
   set drc_count [regexp -all {violation type} [read $drc]]
   close $drc
 }
-tee -append -file $report {puts "eco: $drc_count routing violations left"}
+tee -append -file $report [list puts "eco: $drc_count routing violations left"]
 
 save_stage 5_3_eco

@@ -187,9 +187,12 @@ set stack_x [expr {$x + $stack_channel}]
 lappend channels [list $x $stack_x $desc_height]
 place_macro -macro_name [[lindex $desc_sram 0] getName] -location [list $stack_x $core_y] -orientation R0
 # The link SRAM sits flush with the east edge, so no short rows form beside it.
+# It stands a gap above the descriptor SRAM, because stacked flush its lowest M4
+# pin came within the spacing rule of the descriptor SRAM's top edge.
 set link_x [expr {$stack_x + $desc_width - $link_width}]
-place_macro -macro_name [[lindex $link_sram 0] getName] -location [list $link_x [expr {$core_y + $desc_height}]] -orientation R0
-lappend channels [list $x $link_x [expr {$desc_height + $link_height}] $desc_height]
+set link_y [expr {$core_y + $desc_height + $stack_gap}]
+place_macro -macro_name [[lindex $link_sram 0] getName] -location [list $link_x $link_y] -orientation R0
+lappend channels [list $x $link_x [expr {$desc_height + $stack_gap + $link_height}] $desc_height]
 
 # keep-outs
 proc um {value} {
