@@ -192,7 +192,9 @@ place_macro -macro_name [[lindex $desc_sram 0] getName] -location [list $stack_x
 set link_x [expr {$stack_x + $desc_width - $link_width}]
 set link_y [expr {$core_y + $desc_height + $stack_gap}]
 place_macro -macro_name [[lindex $link_sram 0] getName] -location [list $link_x $link_y] -orientation R0
-lappend channels [list $x $link_x [expr {$desc_height + $stack_gap + $link_height}] $desc_height]
+# Its channel stops at the data SRAMs' top. Taken up to the link SRAM's top, the blockage
+# cut the rows beside it a second time and left their end caps off the rows.
+lappend channels [list $x $link_x $data_height $desc_height]
 
 # keep-outs
 proc um {value} {
