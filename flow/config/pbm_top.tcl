@@ -31,12 +31,12 @@ set route_layers M2-M7
 # floorplan
 set edge_strip 10.0
 set bank_channel 12.0
-set spine_height 54.0
+set spine_height 84.0
 set core_margin 1.08
 set tap_keepout 3.0
 set htree_width 2.0
 set hub_units {u_admit u_qm u_egress}
-set hub_density 0.55
+set hub_density 0.45
 
 # power grid
 set mesh_width 1.6

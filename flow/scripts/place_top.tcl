@@ -11,8 +11,18 @@ file mkdir [file dirname $report]
 set_routing_layers -signal $route_layers -clock $route_layers
 set_global_routing_layer_adjustment $route_layers 0.25
 
+# Synthesis buffers go before placement, and repair_design builds the trees again
+# from placed loads. Among them were the buffers behind the constant bank inputs,
+# one tie cell each driving a 1,000 um net across all eight banks.
+remove_buffers
+
 # global placement
 global_placement -timing_driven -routability_driven -skip_io -density $place_density
+
+# one tie cell beside each constant input
+foreach tie [list TIELOx1_ASAP7_75t_$flop_vt/L TIEHIx1_ASAP7_75t_$flop_vt/H] {
+  repair_tie_fanout -separation 1.0 $tie
+}
 
 # scan chains
 # Chain k runs from scan_in[k] through a quarter of the top's scan flops to a
@@ -152,7 +162,9 @@ global_connect
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 buffer_ports
-repair_design
+# Bank inputs have no slew limit of their own, so a bus that reached all eight banks
+# kept one driver and a 2.1 ns slew at the far pins. A wire limit repeats it instead.
+repair_design -max_wire_length 150
 detailed_placement
 
 # setup repair
