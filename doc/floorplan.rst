@@ -322,21 +322,30 @@ they keep to 0.54 um row pairs. The channels therefore come out at 12.15 um.
 Spine
 ~~~~~
 
-The spine is sized from the top's first synthesis, which is 55,563 cells and
-7,163 um2 (see the run ``top_r1_synth``). Of that, the hub (``u_admit``,
-``u_qm``, ``u_egress`` and ``u_column1_merge``) is 6,261 um2. We place the hub
-in a region at 55% density, so it needs 6,261 / 0.55 = 11,384 um2. To keep its
-far edges no further from the pins of banks 0 and 2 than the column merges, we
-hold it to about half the die, 240 um, which needs 47.4 um of rows. A row pair
-of margin at each side, the 2 um M6 branch of the H-tree along the spine's
-centre and the tap keep-outs at both edges bring this to 54 um, which the row
-grid makes 54.27 um. The rest of the top (ingress, ring node, crossings and
-resets, about 900 um2) fits beside the hub at either end of the spine.
+The spine is sized by its wires more than by its cells. Over a bank the top
+has only M6 and M7, and the bank's pins all face the spine or the row 2
+channel, so the buses run along the spine. West of the hub a cut across the
+spine meets the write bus to every bank (608 bits of data, descriptor and
+link), the read return of column 0 (608 bits) and the ingress cell on its way
+from the west pins (about 580 bits), some 1,800 wires. East of the hub the
+write bus, the read return of column 2 and the egress cell give the same
+count. The horizontal layers give 25.6 (M2), 20.8 (M4) and 15.6 (M6) tracks
+per um, 62 in all, or 46.5 after the router's 25% adjustment. If the buses are
+to take no more than half of them, leaving the rest to the hub's own wiring,
+the spine needs 1,800 / (0.5 x 46.5) = 77 um. The 2 um M6 branch of the
+H-tree, the tap keep-outs and a row pair of margin at each side bring this to
+84 um.
 
-With the 145.10 x 120.69 um bank the die is 480.38 um wide and 10.26 + 3 x
-120.69 + 54.27 + 12.15 + 10 = 449.28 um tall, on the row grid. The notch is
-155.52 x 131.22 um, from 12.15 um east of bank 7 and from the bottom of row 2.
-The first estimate of a 510 um height assumed a square bank, and the bank came out shorter.
+A first spine of 54 um had been sized from the hub's cells alone (6,261 um2
+at 55% density, about half the die wide). The global router found every gcell
+of that spine at 70 to 100% of its tracks while the M6 and M7 over the banks
+stayed below 20%, and it did not converge (the run ``top_r2_route``).
+
+The hub now sits at 45% density across the spine's full height. With the
+routed bank of 144.13 x 121.50 um the die is 477.36 um wide and
+10.26 + 3 x 121.50 + 84.24 + 12.15 + 10 = 481.14 um tall on the row grid,
+inside the first estimate of 480 x 510 um. The notch is 154.22 x 131.76 um,
+from 12.15 um east of bank 7 and from the bottom of row 2.
 
 OpenROAD keeps a rectangular die here, so the notch is a hard placement
 blockage with routing obstructions on M1 to M9, and the rows beside it stop

@@ -19,6 +19,10 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
 # bank abstract
 set bank_master [[ord::get_db] findMaster pbm_bank]
 if {$bank_master eq "NULL"} {
@@ -29,27 +33,30 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
 # Bank corners sit on the 0.432 um grid in x, where the M5 pitch meets the site,
 # so the bank's M5 pins land on the top's tracks. In y they keep to row pairs.
+# Channels round down to the grid, because no plain channel may be wider than 12 um.
 set column_x {}
 set x [snap_up $edge_strip 0.432]
 foreach column {0 1 2} {
   lappend column_x $x
-  set x [snap_up [expr {$x + $bank_width + $bank_channel}] 0.432]
+  set x [snap_down [expr {$x + $bank_width + $bank_channel}] 0.432]
 }
 set row0_y [snap_up $edge_strip 0.54]
 set spine_y [expr {$row0_y + $bank_height}]
 set row1_y [snap_up [expr {$spine_y + $spine_height}] 0.54]
-set row2_y [snap_up [expr {$row1_y + $bank_height + $bank_channel}] 0.54]
+set row2_y [snap_down [expr {$row1_y + $bank_height + $bank_channel}] 0.54]
 set row_y [list $row0_y $row1_y $row2_y]
 set spine_top $row1_y
 set die_width [snap_up [expr {[lindex $column_x 2] + $bank_width + $edge_strip}] 0.432]
 set die_height [snap_up [expr {$row2_y + $bank_height + $edge_strip}] 0.54]
 
 # The crypto engine's notch is the north-east corner beside row 2, east of bank 7's channel.
-set notch_x [snap_up [expr {[lindex $column_x 1] + $bank_width + $bank_channel}] 0.432]
+set notch_x [snap_down [expr {[lindex $column_x 1] + $bank_width + $bank_channel}] 0.432]
 set notch_y $row2_y
 puts [format "floorplan: bank %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um, notch %.3f x %.3f um" \
   $bank_width $bank_height $die_width $die_height [expr {$spine_top - $spine_y}] \
   [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
+puts [format "floorplan: channels %.3f um between columns, %.3f um below row 2" \
+  [expr {[lindex $column_x 1] - [lindex $column_x 0] - $bank_width}] [expr {$row2_y - $row1_y - $bank_height}]]
 
 initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
