@@ -317,7 +317,9 @@ and the clock root.
 
 Bank corners sit on a 0.432 um grid in x, where the 0.048 um M5 pitch meets
 the 0.054 um site, so that the bank's M5 pins land on the top's tracks. In y
-they keep to 0.54 um row pairs. The channels therefore come out at 12.15 um.
+they keep to 0.54 um row pairs. The channels round down to these grids, so
+that none is wider than 12 um, and come out at 11.83 um between columns and
+11.88 um below row 2.
 
 Spine
 ~~~~~
@@ -342,10 +344,10 @@ of that spine at 70 to 100% of its tracks while the M6 and M7 over the banks
 stayed below 20%, and it did not converge (the run ``top_r2_route``).
 
 The hub now sits at 45% density across the spine's full height. With the
-routed bank of 144.13 x 121.50 um the die is 477.36 um wide and
-10.26 + 3 x 121.50 + 84.24 + 12.15 + 10 = 481.14 um tall on the row grid,
+routed bank of 144.13 x 121.50 um the die is 476.50 um wide and
+10.26 + 3 x 121.50 + 84.24 + 11.88 + 10.26 = 481.14 um tall on the row grid,
 inside the first estimate of 480 x 510 um. The notch is 154.22 x 131.76 um,
-from 12.15 um east of bank 7 and from the bottom of row 2.
+from 11.83 um east of bank 7 and from the bottom of row 2.
 
 OpenROAD keeps a rectangular die here, so the notch is a hard placement
 blockage with routing obstructions on M1 to M9, and the rows beside it stop
@@ -355,7 +357,7 @@ south edge, because the rail along that edge feeds the row below it.
 Hub and merges
 ~~~~~~~~~~~~~~
 
-The hub is an inclusive region of 214.3 x 53.2 um centred on the H-tree trunk,
+The hub is an inclusive region of 153.4 x 83.2 um centred on the H-tree trunk,
 found from the cells' names, which is why the top is synthesized with its
 hierarchy kept. The merges of columns 0 and 2 have their own regions, across
 the x span of the ``rd_data`` pins of banks 0 and 2 and the height of the
