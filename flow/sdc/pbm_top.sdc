@@ -20,6 +20,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {![info exists ::pbm_flow]} {
   # scan_en is low in func and high in shift, as the interface states.
   set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+} else {
+  # The flow times both modes in one session at the func period. Scan paths
+  # switch only in shift, where the period is 10 ns, so they get nine core
+  # cycles for setup and keep the same-edge hold check. Sign-off times them in
+  # the shift mode itself.
+  set scan_from [get_ports {scan_en scan_in[*]}]
+  set scan_through [get_pins -hierarchical */SI]
+  set scan_to [concat [get_pins {u_bank*/scan_in u_bank*/scan_en}] [get_ports {scan_out[*]}]]
+  set_multicycle_path -setup 9 -from $scan_from
+  set_multicycle_path -hold 8 -from $scan_from
+  set_multicycle_path -setup 9 -through $scan_through
+  set_multicycle_path -hold 8 -through $scan_through
+  set_multicycle_path -setup 9 -to $scan_to
+  set_multicycle_path -hold 8 -to $scan_to
 }
 
 # derates
