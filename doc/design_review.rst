@@ -61,7 +61,9 @@ covers it.
      - A pick of a sub-list's only cell marks it empty, and an enqueue into an
        empty sub-list sets the head and writes no link. The free is sent at
        edge 6, and writes to one index stay in order in the staging FIFO.
-     - message model; ``reuse`` with cut-through and immediate index reuse
+     - message model; ``reuse`` with cut-through and immediate index reuse,
+       and with every queue holding one cell alone in its next sub-list
+       while the queues after it are decided
    * - L2
      - Hosts out of credit, lossy queues fill to the packet reserve, then a
        lossless packet finds one free cell and is dropped while its XOFF bit
@@ -108,10 +110,12 @@ covers it.
      - The top's content counts nearer 22,000 to 25,000 cells than the
        17,000 estimate.
      - medium
-     - The top is counted at its first synthesis and the spine is sized from
-       that count. Read returns are ORed per column of banks.
+     - The top is counted at its first synthesis. The spine is sized from
+       that count and from the buses that run along it (84 um). Read returns
+       are ORed per column of banks.
      - first synthesis count in the runs table (top_r1_place: 55,563
-       cells, three times the estimate; still open)
+       cells, three times the estimate); the global router's congestion
+       map of the 54 um spine (top_r3_route); still open
    * - R1
      - One queue drains at one cell per cycle. Sub-list 0 holds A (bank 2)
        then E (bank 5). With four sub-lists, E must be picked at edge 6, when
@@ -162,4 +166,5 @@ covers it.
      - The four-phase handshake restarts from either side's reset, and the
        destination loads again on the next request.
      - ``reset_sweep``: resets at minimum length at every offset of a
-       transfer
+       transfer, and the status registers read at their reset values while
+       the core is held in reset after the ring reset has ended

@@ -21,7 +21,7 @@ PYTHON_EXE ?= python3
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE bumps bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract
+.PHONY: FORCE bumps bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract top-congestion
 
 # Each stage has a hash of its inputs' contents and its settings. The file is
 # rewritten only when the hash changes, so make redoes a stage on a change of
@@ -190,3 +190,10 @@ top-abstract: $(BANK_VIEWS)/pbm_bank.lef
 # Supply sources for the top's drop analysis, committed as signoff/pbm_top.bumps.toml
 bumps: $(TOP)/2_2_pdn.odb
 	IN_ODB=$(TOP)/2_2_pdn.odb BUMPS_OUT=signoff/pbm_top.bumps.toml $(OPENROAD) $(FLOW_DIR)/scripts/bumps.tcl
+
+# Routing congestion map of a placed or routed top, for runs/: make top-congestion [MAP_ODB=...]
+MAP_ODB ?= $(TOP)/3_place.odb
+top-congestion:
+	BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(MAP_ODB) MAP_CSV=$(TOP)/reports/congestion.csv \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(FLOW_DIR)/scripts/congestion.tcl > $(TOP)/logs/congestion.log 2>&1
+	python3 $(FLOW_DIR)/congestion_map.py $(TOP)/reports/congestion.csv $(TOP)/reports/congestion.png
