@@ -131,6 +131,15 @@ module pbm_bank_tb;
 
     if (core_reset) begin
       reset_cycles++;
+
+      // The oldest staged write can still reach its SRAM on the first reset
+      // edge, so every staged index holds an unknown word from here on.
+      foreach (cell_queue_index[position]) begin
+        cell_known[cell_queue_index[position]] = 0;
+      end
+      foreach (link_queue_index[position]) begin
+        link_known[link_queue_index[position]] = 0;
+      end
       cell_queue_index.delete();
       cell_queue_word.delete();
       link_queue_index.delete();
@@ -500,6 +509,39 @@ module pbm_bank_tb;
     ring_read(8'h04, (link_high << 4) | cell_high);
   endtask
 
+  // Every index of the bank is taken from the offers, read back and freed,
+  // so the last free indices are offered too.
+  task automatic fill_bank();
+    int guard = 0;
+
+    while ((used.size() < CELLS_PER_BANK) && (guard < 4 * CELLS_PER_BANK)) begin
+      if (offered.size() != 0) begin
+        drive(0, 0, 1, offered[0], 0, 0, 0, 0);
+      end else begin
+        idle(1);
+      end
+      guard++;
+    end
+    idle(OFFER_SLOTS + 2);
+    if (used.size() != CELLS_PER_BANK) begin
+      fail($sformatf("%0d indices taken, the bank offered no more", used.size()));
+    end
+    if (offered.size() != 0) begin
+      fail($sformatf("%0d offers with every index taken", offered.size()));
+    end
+    check_status();
+
+    foreach (used[position]) begin
+      drive(1, used[position], 0, 0, 0, 0, 0, 0);
+    end
+    while (used.size() != 0) begin
+      drive(0, 0, 0, 0, 0, 0, 1, used[0]);
+      void'(used.pop_front());
+    end
+    idle(OFFER_SLOTS + 2);
+    check_status();
+  endtask
+
   function automatic bit is_offered(input int index);
     foreach (offered[position]) begin
       if (offered[position] == index) begin
@@ -605,6 +647,8 @@ module pbm_bank_tb;
     idle(STAGE_DEPTH + 2);
     check_status();
 
+    fill_bank();
+
     // core reset alone, in mid-traffic
     traffic(200, 80, 60, 40, 50);
     @(negedge core_clk);
@@ -633,6 +677,32 @@ module pbm_bank_tb;
     @(negedge ring_clk);
     ring_read(8'h01, 8'h00);
     check_status();
+    traffic(500, 60, 60, 40, 50);
+    idle(STAGE_DEPTH + 2);
+    check_status();
+
+    // Both resets, the ring's released first. While the core stays in reset
+    // the status registers must read their reset values, not the snapshot
+    // taken before the reset.
+    @(negedge core_clk);
+    core_reset <= 1'b1;
+    rd_valid <= 1'b0;
+    wr_valid <= 1'b0;
+    lk_valid <= 1'b0;
+    free_valid <= 1'b0;
+    @(negedge ring_clk);
+    ring_reset <= 1'b1;
+    repeat (16) begin
+      @(negedge ring_clk);
+    end
+    ring_reset <= 1'b0;
+    repeat (30) begin
+      @(negedge ring_clk);
+    end
+    check_status();
+    @(negedge core_clk);
+    clear_driver();
+    core_reset <= 1'b0;
     traffic(500, 60, 60, 40, 50);
     idle(STAGE_DEPTH + 2);
     check_status();

@@ -1874,6 +1874,20 @@ module pbm_tb;
 
   // packets of one, two and many cells, every cell leaving at once
   task automatic test_reuse();
+    // Seven cells in every queue leave its next sub-list, the third, holding
+    // one cell alone. The decisions of the queues planned after it must not
+    // clear that cell's single flag, or its pick chases a link that was never
+    // written and the queue sends a cell that does not exist.
+    credits_all(0);
+    for (int q = 0; q < 32; q++)
+      plan(q / 4, q % 4, 7, 0);
+    plan(0, 1, 1, 0);
+    wait_mac_idle();
+    wait_core(30);
+    credits_all(1);
+    wait_core(600);
+    credits_all(0);
+
     credit_mode[1] = 1;
     for (int i = 0; i < 300; i++) begin
       int cells;
@@ -2449,6 +2463,64 @@ module pbm_tb;
     wait_core(1500);
   endtask
 
+  // Status registers while the core is held in reset and the ring reset has
+  // already ended. The core's values are then the reset values, older than
+  // the 400 cycles a copy may lag. Every bank holds cells beforehand, so a
+  // snapshot taken before the reset cannot pass for them. A core reset
+  // first voids the credit that the hosts hold, so the cells stay.
+  task automatic status_in_core_reset();
+    int node [];
+    int address [];
+    int value [];
+    credits_all(0);
+    core_reset(16);
+    wait_ready();
+    for (int i = 0; i < 65; i++)
+      plan(i % 8, i % 4, 2, 0);
+    wait_mac_idle();
+    wait_core(RECOVERY + 20);
+    node = new[8];
+    address = new[8];
+    foreach (node[b]) begin
+      node[b] = b + 1;
+      address[b] = 8'h02;
+    end
+    read16_many(node, address, value);
+    foreach (value[b])
+      if (value[b] < 0 || value[b] >= BANK_CELLS)
+        fail($sformatf("bank %0d FREE reads %0d with cells held in every bank", b, value[b]));
+
+    ring_reset_begin();
+    set_core_reset(1'b0);
+    wait_ring(16);
+    ring_reset_end();
+    wait_core(RECOVERY + 20);
+    node = new[14];
+    address = new[14];
+    foreach (node[i]) begin
+      node[i] = i < 8 ? i + 1 : 0;
+      address[i] = 8'h02;
+    end
+    address[8] = 8'h1A;
+    for (int c = 0; c < 4; c++)
+      address[9 + c] = 8'h10 + 2 * c;
+    address[13] = 8'h18;
+    read16_many(node, address, value);
+    foreach (value[b])
+      if (b < 8 && value[b] != BANK_CELLS)
+        fail($sformatf("core held in reset: bank %0d FREE reads %0d, expected 256", b, value[b]));
+    if (value[8] != TOTAL)
+      fail($sformatf("core held in reset: FREE reads %0d, expected %0d", value[8], TOTAL));
+    for (int i = 9; i < 14; i++)
+      if (value[i] != 0)
+        fail($sformatf("core held in reset: address %02h reads %0d, expected 0", address[i], value[i]));
+    for (int b = 0; b < 8; b++)
+      ring_expect(b + 1, 8'h04, 8'h00, "STAGE_MAX in core reset");
+    set_core_reset(1'b1);
+    wait_ready();
+    credits_all(1);
+  endtask
+
   // Both resets at their minimum length, releases swept over ring cycles,
   // and core resets at every offset of a settings transfer.
   task automatic test_reset_sweep();
@@ -2478,6 +2550,7 @@ module pbm_tb;
       ring_expect(0, 8'h02, 8'h00, "LOSSLESS after both resets");
     end
     stop_traffic();
+    status_in_core_reset();
 
     // core reset at each offset of a LOSSLESS transfer
     ring_write(0, 8'h06, 8'h00);
