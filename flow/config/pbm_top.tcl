@@ -25,7 +25,7 @@ if {[info exists ::env(BANK_VIEWS_DIR)]} {
 
 # placement and repair
 set flow_vts {L R SL}
-set place_density 0.60
+set place_density 0.45
 set route_layers M2-M7
 
 # floorplan
@@ -36,7 +36,7 @@ set core_margin 1.08
 set tap_keepout 3.0
 set htree_width 2.0
 set hub_units {u_admit u_qm u_egress}
-set hub_density 0.45
+set hub_density 0.40
 
 # power grid
 set mesh_width 1.6

@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+load_stage $::env(IN_ODB)
+set ::clock_tree_built 1
+read_flow_sdc
+set report $out_dir/reports/5_1_groute.rpt
+file mkdir [file dirname $report]
+
+# layers
+set_routing_layers -signal $route_layers -clock $route_layers
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+pin_access
+
+# The top's router took two to three minutes for each overflow iteration and had
+# not converged after fifty. The route stops after a few and keeps its overflow,
+# which the detailed router then clears or reports.
+global_route -congestion_iterations 8 -allow_congestion -congestion_report_file $out_dir/reports/5_1_congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+tee -file $report {report_worst_slack -max -digits 1}
+tee -append -file $report {report_worst_slack -min -digits 1}
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/5_1_congestion_final.rpt
+check_placement
+
+# reports
+estimate_parasitics -global_routing
+tee -append -file $report {report_worst_slack -max -digits 1}
+tee -append -file $report {report_tns -max -digits 1}
+tee -append -file $report {report_worst_slack -min -digits 1}
+tee -append -file $report {report_tns -min -digits 1}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $report {report_design_area}
+tee -append -file $report {report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1}
+tee -append -file $report {report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} -digits 1}
+
+save_stage 5_1_groute
