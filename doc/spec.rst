@@ -197,6 +197,47 @@ the offers and the read bank are new in the cycle of the choice. The
 free-cell part of that order lags by one cycle. When only the read bank has
 an offer, the write goes there and is staged.
 
+Admission
+---------
+
+The decision register at edge 1 holds the admit or drop of each beat. The
+free count F changes at that edge, but a queue length L(h,c) counts its cell
+one edge later, from a one-hot copy of the decision register, so that the 32
+length registers load from flops. A first beat then reads the stored length
+plus the cell still waiting in the decision register. Because that sum feeds
+the decision itself, it is prepared a cycle ahead. A flag is registered beside
+the decision, which tells whether the decided cell's queue reaches its
+threshold once the cell counts, taking into account the cell already waiting,
+a pick of that queue and a threshold written at the same edge. The XOFF compare
+and the drain meters add the waiting cell in the same way, so every decision,
+every XOFF compare and every meter sees the lengths of the interface document.
+The testbench asserts the flag against the stored length and
+threshold every cycle.
+
+The thresholds are made one host per cycle in six stages:
+
+.. list-table:: Threshold pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Register
+   * - 1
+     - F and r(h) of the host in turn
+   * - 2
+     - F x r(h) as a sum row and a carry row (nine rows, four full-adder levels)
+   * - 3
+     - F x r(h)
+   * - 4
+     - F x r(h) x ``ALPHA_C`` for the four classes, each as a sum and a carry row
+   * - 5
+     - the four sums divided by 4,096 and limited to 4,095
+   * - 6
+     - T(h,c) for the four classes
+
+A host's thresholds are rewritten every eight cycles, so a value of T is at
+most 14 cycles older than the F and r(h) it was made from, within the 16 that
+the interface allows.
+
 Bank partition
 --------------
 

@@ -1,7 +1,8 @@
 // Admission at the hub. The first beat of a packet is admitted or dropped from
 // the free count F, the queue length L and the dynamic threshold T, and later
 // beats follow it. F and L are exact at every decision, while T is recomputed
-// for one host per cycle through a shared multiplier from the drain meters.
+// for one host per cycle through a shared carry-save multiplier from the
+// drain meters.
 module pbm_admit
   import pbm_pkg::*;
 (
@@ -45,8 +46,6 @@ module pbm_admit
   localparam int RATE_BITS = 9;
   localparam int PRODUCT_BITS = FREE_BITS + RATE_BITS;
   localparam int SCALED_BITS = PRODUCT_BITS + 8;
-  localparam int LOW_BITS = 11;
-  localparam int PARTIAL_BITS = LOW_BITS + 8;
   localparam logic [THRESHOLD_BITS-1:0] THRESHOLD_MAX = '1;
   localparam logic [RATE_BITS-1:0] RATE_FULL = RATE_BITS'(METER_WINDOW);
 
@@ -55,6 +54,15 @@ module pbm_admit
   logic [QUEUES-1:0]                     below;
   logic [FREE_BITS-1:0]                  length_up;
   logic [FREE_BITS-1:0]                  length_down;
+  logic [QUEUES-1:0]                     dec_select;
+  logic                                  dec_full;
+  logic [FREE_BITS-1:0]                  dec_length;
+  logic                                  first_copy;
+  logic [QUEUE_BITS-1:0]                 flag_queue;
+  logic [FREE_BITS:0]                    flag_count;
+  logic [THRESHOLD_BITS-1:0]             flag_threshold;
+  logic                                  beat_waiting;
+  logic                                  beat_below;
   logic                                  free_above_packet;
   logic                                  free_above_headroom;
 
@@ -78,11 +86,14 @@ module pbm_admit
   logic [HOST_BITS-1:0]                  select_host;
   logic [FREE_BITS-1:0]                  select_free;
   logic [RATE_BITS-1:0]                  select_rate;
+  logic [HOST_BITS-1:0]                  spread_host;
+  logic [PRODUCT_BITS-1:0]               spread_sum;
+  logic [PRODUCT_BITS-1:0]               spread_carry;
   logic [HOST_BITS-1:0]                  product_host;
   logic [PRODUCT_BITS-1:0]               product;
   logic [HOST_BITS-1:0]                  partial_host;
-  logic [CLASSES-1:0][PARTIAL_BITS-1:0]  partial_low;
-  logic [CLASSES-1:0][SCALED_BITS-LOW_BITS-1:0] partial_high;
+  logic [CLASSES-1:0][SCALED_BITS-1:0]   partial_sum;
+  logic [CLASSES-1:0][SCALED_BITS-1:0]   partial_carry;
   logic [HOST_BITS-1:0]                  scaled_host;
   logic [CLASSES-1:0][THRESHOLD_BITS-1:0] scaled;
 
@@ -101,7 +112,9 @@ module pbm_admit
 
   // first-beat rule
   assign beat_queue = {beat_host, beat_class};
-  assign first_admit = lossless[beat_class] ? free_above_packet : (free_above_headroom && below[beat_queue]);
+  assign beat_waiting = dec_valid && dec_queue == beat_queue;
+  assign beat_below = beat_waiting ? !dec_full : below[beat_queue];
+  assign first_admit = lossless[beat_class] ? free_above_packet : (free_above_headroom && beat_below);
   assign admit = beat_valid && (beat_first ? first_admit : packet_admitted);
   assign admit_queue = beat_first ? beat_queue : packet_queue;
 
@@ -114,12 +127,20 @@ module pbm_admit
       packet_queue <= '0;
       drop_valid <= 1'b0;
       drop_class <= '0;
+      dec_select <= '0;
+      dec_full <= 1'b0;
+      first_copy <= 1'b1;
     end else begin
       dec_valid <= admit;
       dec_queue <= admit_queue;
       dec_last <= beat_last;
       drop_valid <= beat_valid && beat_first && !first_admit;
       drop_class <= beat_class;
+      dec_select <= admit ? QUEUES'(1) << admit_queue : '0;
+      dec_full <= flag_count >= (FREE_BITS + 1)'(flag_threshold);
+      if (beat_valid) begin
+        first_copy <= beat_last;
+      end
       if (beat_valid && beat_first) begin
         packet_admitted <= first_admit;
         packet_queue <= beat_queue;
@@ -139,25 +160,51 @@ module pbm_admit
   end
 
   // Queue lengths. Only one queue grows and one shrinks in a cycle, so the
-  // two adders are shared by all 32 counters. The kit's flops have only an
-  // inverted output, so the lengths and thresholds are stored inverted,
-  // which saves an inverter per bit in the compares and muxes that read them.
+  // two adders are shared by all 32 counters. A length counts its cell one
+  // edge after the decision register, so that the update starts from flops,
+  // and wherever a length is read the decision still in that register is
+  // added to it. The kit's flops have only an inverted output, so the lengths
+  // and thresholds are stored inverted, which saves an inverter per bit in
+  // the compares and muxes that read them.
   logic [QUEUES-1:0][FREE_BITS-1:0]      length_store;
   logic [QUEUES-1:0][THRESHOLD_BITS-1:0] threshold_store;
 
   assign queue_length = ~length_store;
   assign threshold = ~threshold_store;
 
-  assign length_up = queue_length[admit_queue] + 1'b1;
+  // The queue of the waiting decision is read through a one-hot copy of it,
+  // which keeps the 32-way select off the heavily loaded queue number.
+  always_comb begin
+    dec_length = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (dec_select[q]) begin
+        dec_length = dec_length | queue_length[q];
+      end
+    end
+  end
+
+  assign length_up = dec_length + 1'b1;
+
+  // Whether the queue of the beat being decided reaches its threshold at the
+  // next edge once that cell counts, registered beside the decision, so that
+  // a first beat reads it as a flop rather than through the length select
+  // and an adder. The queue is selected by a private copy of the first-beat
+  // flag, because the ingress one is heavily loaded.
+  assign flag_queue = first_copy ? beat_queue : packet_queue;
+  assign flag_count = (FREE_BITS + 1)'(queue_length[flag_queue]) +
+                      ((dec_valid && dec_queue == flag_queue) ? 2'd2 : 2'd1) -
+                      (FREE_BITS + 1)'(pick_valid && pick_queue == flag_queue);
+  assign flag_threshold = (scaled_host == flag_queue[QUEUE_BITS-1 -: HOST_BITS]) ?
+                          scaled[flag_queue[CLASS_BITS-1:0]] : threshold[flag_queue];
   assign length_down = queue_length[pick_queue] - 1'b1;
 
   always_ff @(posedge core_clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (core_reset) begin
         length_store[q] <= '1;
-      end else if (admit && (admit_queue == QUEUE_BITS'(q)) && !(pick_valid && (pick_queue == QUEUE_BITS'(q)))) begin
+      end else if (dec_select[q] && !(pick_valid && (pick_queue == QUEUE_BITS'(q)))) begin
         length_store[q] <= ~length_up;
-      end else if (pick_valid && (pick_queue == QUEUE_BITS'(q)) && !(admit && (admit_queue == QUEUE_BITS'(q)))) begin
+      end else if (pick_valid && (pick_queue == QUEUE_BITS'(q)) && !dec_select[q]) begin
         length_store[q] <= ~length_down;
       end
     end
@@ -166,8 +213,8 @@ module pbm_admit
   // drain meters
   always_comb begin
     for (int h = 0; h < HOSTS; h++) begin
-      host_empty[h] = queue_length[h * CLASSES] == '0;
-      for (int c = 1; c < CLASSES; c++) begin
+      host_empty[h] = !(dec_valid && dec_queue[QUEUE_BITS-1 -: HOST_BITS] == HOST_BITS'(h));
+      for (int c = 0; c < CLASSES; c++) begin
         host_empty[h] = host_empty[h] && (queue_length[h * CLASSES + c] == '0);
       end
       host_drained[h] = (pick_valid && (pick_queue[QUEUE_BITS-1 -: HOST_BITS] == HOST_BITS'(h))) || (credit_held[h] && host_empty[h]);
@@ -200,21 +247,76 @@ module pbm_admit
     end
   end
 
-  // Thresholds, one host per cycle in five stages. The scale by ALPHA takes
-  // two of them, the low and high bits of F x r(h) multiplied apart and then
-  // added. A value of T is at most thirteen cycles older than the F and r(h)
-  // it was made from.
+  // Thresholds, one host per cycle in six stages. Each multiply is reduced
+  // to a sum and a carry row in one stage and added in the next, so no stage
+  // holds more than four levels of full adders or one adder. A value of T is
+  // at most fourteen cycles older than the F and r(h) it was made from.
+  typedef logic [SCALED_BITS-1:0] row_t;
+
+  function automatic row_t majority(input row_t a, input row_t b, input row_t c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // nine rows to a sum and a carry row
+  function automatic logic [1:0][SCALED_BITS-1:0] compress(input logic [8:0][SCALED_BITS-1:0] rows);
+    logic [5:0][SCALED_BITS-1:0] first;
+    logic [3:0][SCALED_BITS-1:0] second;
+    logic [2:0][SCALED_BITS-1:0] third;
+    for (int k = 0; k < 3; k++) begin
+      first[2 * k] = rows[3 * k] ^ rows[3 * k + 1] ^ rows[3 * k + 2];
+      first[2 * k + 1] = majority(rows[3 * k], rows[3 * k + 1], rows[3 * k + 2]) << 1;
+    end
+    for (int k = 0; k < 2; k++) begin
+      second[2 * k] = first[3 * k] ^ first[3 * k + 1] ^ first[3 * k + 2];
+      second[2 * k + 1] = majority(first[3 * k], first[3 * k + 1], first[3 * k + 2]) << 1;
+    end
+    third[0] = second[0] ^ second[1] ^ second[2];
+    third[1] = majority(second[0], second[1], second[2]) << 1;
+    third[2] = second[3];
+    return {majority(third[0], third[1], third[2]) << 1, third[0] ^ third[1] ^ third[2]};
+  endfunction
+
+  logic [8:0][SCALED_BITS-1:0]              free_rows;
+  logic [1:0][SCALED_BITS-1:0]              free_pair;
+  logic [CLASSES-1:0][8:0][SCALED_BITS-1:0] scale_rows;
+  logic [CLASSES-1:0][1:0][SCALED_BITS-1:0] scale_pair;
+
+  always_comb begin
+    for (int i = 0; i < RATE_BITS; i++) begin
+      free_rows[i] = select_rate[i] ? row_t'(select_free) << i : '0;
+    end
+    free_pair = compress(free_rows);
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int i = 0; i < 8; i++) begin
+        scale_rows[c][i] = alpha[c][i] ? row_t'(product) << i : '0;
+      end
+      scale_rows[c][8] = '0;
+      scale_pair[c] = compress(scale_rows[c]);
+    end
+  end
+
+  // The product stages have no reset. The select registers are held at zero
+  // during a core reset, which lasts far longer than the three stages, so
+  // zeros have reached every stage when it ends.
+  always_ff @(posedge core_clk) begin
+    spread_sum <= PRODUCT_BITS'(free_pair[0]);
+    spread_carry <= PRODUCT_BITS'(free_pair[1]);
+    product <= spread_sum + spread_carry;
+    for (int c = 0; c < CLASSES; c++) begin
+      partial_sum[c] <= scale_pair[c][0];
+      partial_carry[c] <= scale_pair[c][1];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       scan_host <= '0;
       select_host <= '0;
       select_free <= '0;
       select_rate <= '0;
+      spread_host <= '0;
       product_host <= '0;
-      product <= '0;
       partial_host <= '0;
-      partial_low <= '0;
-      partial_high <= '0;
       scaled_host <= '0;
       scaled <= '0;
     end else begin
@@ -222,19 +324,13 @@ module pbm_admit
       select_host <= scan_host;
       select_free <= free_cells;
       select_rate <= rate[scan_host];
-      product_host <= select_host;
-      product <= PRODUCT_BITS'(select_free) * PRODUCT_BITS'(select_rate);
+      spread_host <= select_host;
+      product_host <= spread_host;
       partial_host <= product_host;
-      for (int c = 0; c < CLASSES; c++) begin
-        partial_low[c] <= PARTIAL_BITS'(product[LOW_BITS-1:0]) * PARTIAL_BITS'(alpha[c]);
-        partial_high[c] <= (SCALED_BITS - LOW_BITS)'(product[PRODUCT_BITS-1:LOW_BITS]) *
-                           (SCALED_BITS - LOW_BITS)'(alpha[c]);
-      end
       scaled_host <= partial_host;
       for (int c = 0; c < CLASSES; c++) begin
         logic [SCALED_BITS-13:0] whole;
-        whole = (SCALED_BITS - 12)'(((SCALED_BITS'(partial_high[c]) << LOW_BITS) +
-                                     SCALED_BITS'(partial_low[c])) >> 12);
+        whole = (SCALED_BITS - 12)'((partial_sum[c] + partial_carry[c]) >> 12);
         if (whole > (SCALED_BITS - 12)'(THRESHOLD_MAX)) begin
           scaled[c] <= THRESHOLD_MAX;
         end else begin
@@ -259,7 +355,7 @@ module pbm_admit
   // XOFF for lossless classes
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      over[c] = 1'b0;
+      over[c] = dec_valid && dec_full && dec_queue[CLASS_BITS-1:0] == CLASS_BITS'(c);
       for (int h = 0; h < HOSTS; h++) begin
         over[c] = over[c] || !below[h * CLASSES + c];
       end
@@ -273,6 +369,25 @@ module pbm_admit
     end else begin
       xoff_hold <= lossless & ({CLASSES{!free_above_headroom}} | over);
       xoff <= xoff_hold;
+    end
+  end
+
+  // checks
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      assert (row_t'(free_pair[0] + free_pair[1]) == row_t'(select_free) * row_t'(select_rate))
+        else $error("carry-save product of F and r(h) is wrong");
+      for (int c = 0; c < CLASSES; c++) begin
+        assert (row_t'(scale_pair[c][0] + scale_pair[c][1]) == row_t'(product) * row_t'(alpha[c]))
+          else $error("carry-save product of class %0d is wrong", c);
+      end
+      assert (dec_select == (dec_valid ? QUEUES'(1) << dec_queue : QUEUES'(0)))
+        else $error("one-hot decision queue out of step");
+      assert (first_copy == beat_first)
+        else $error("copy of the first-beat flag out of step");
+      assert (!dec_valid || dec_full == ((FREE_BITS + 1)'(queue_length[dec_queue]) + 1'b1 >=
+                                         (FREE_BITS + 1)'(threshold[dec_queue])))
+        else $error("threshold flag of the waiting decision is wrong");
     end
   end
 
