@@ -4,11 +4,12 @@ load_stage $::env(IN_ODB)
 set ::clock_tree_built 1
 read_flow_sdc
 set block [ord::get_db_block]
-set report $out_dir/reports/5_3_eco.rpt
+set stage $::env(ECO_STAGE)
+set report $out_dir/reports/$stage.rpt
 file mkdir [file dirname $report]
 
 # timing on the routed wires, extracted in a session of its own
-read_spef $out_dir/5_3_eco_before.spef
+read_spef $out_dir/${stage}_before.spef
 tee -file $report {report_worst_slack -max -digits 1}
 tee -append -file $report {report_tns -max -digits 1}
 tee -append -file $report {report_worst_slack -min -digits 1}
@@ -59,8 +60,8 @@ dict for {name net} $touched {
   }
 }
 tee -append -file $report [list puts "eco: [dict size $touched] nets rerouted"]
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_3_congestion.rpt
-detailed_route -output_drc $out_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
+global_route -end_incremental -congestion_report_file $out_dir/reports/${stage}_congestion.rpt
+detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
 
 # fill again
 # Each Vt has its own implant, so every flavour in use needs fillers of its own (DPL-0050).
@@ -75,11 +76,11 @@ global_connect
 check_placement
 
 set drc_count 0
-if {[file exists $out_dir/reports/5_3_eco_drc.rpt]} {
-  set drc [open $out_dir/reports/5_3_eco_drc.rpt]
+if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
+  set drc [open $out_dir/reports/${stage}_drc.rpt]
   set drc_count [regexp -all {violation type} [read $drc]]
   close $drc
 }
 tee -append -file $report [list puts "eco: $drc_count routing violations left"]
 
-save_stage 5_3_eco
+save_stage $stage
