@@ -62,6 +62,33 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - not measured (no congestion report)
      - not run
      - 149,374 (70%, with banks)
+   * - `bank_r4_route <bank_r4_route.rst>`_
+     - pbm_bank
+     - 6_final, GDS and views, full sign-off (first ECO)
+     - -37.3 (sign-off, SS)
+     - -0.51 (sign-off, SS)
+     - -3.3 (sign-off, FF)
+     - 0 at global route
+     - 0
+     - 9,279 (55%)
+   * - `top_r3_route <top_r3_route.rst>`_ B
+     - pbm_top
+     - 4_cts; global route not finished
+     - -63.3 (placement), +39.0 (tree stage)
+     - -43.8 (placement)
+     - -80.5 (tree stage)
+     - 162,982 wire overflow on the congestion map
+     - not run
+     - 150,321 (66%, with banks)
+   * - `top_r3_route <top_r3_route.rst>`_ C
+     - pbm_top
+     - 3_place (admission RTL)
+     - -76.4 (placement)
+     - -45.3 (placement)
+     - -0.3 (placement)
+     - not measured
+     - not run
+     - 150,507 (66%, with banks)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
