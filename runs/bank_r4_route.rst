@@ -58,3 +58,14 @@ pass's result and repairs it again.
 
 The top's tree stage of top_r3_route used this first ECO's views (mean register
 arrival 226.5 ps at SS, 170.8 ps at TT and 139.6 ps at FF).
+
+Second ECO
+----------
+
+``make bank-views`` at commit 8fd6305 reran the first ECO pass (same result:
+6,489 nets rerouted, no routing violations) and started the second. The second
+pass's extraction read the first pass's result as -47.4 ps setup and -5.4 ps
+hold, with the same 471 ps slew at the loads of ``lk_index[4]``, which
+confirms sign-off's figures. The second pass was still in detailed routing
+when this record was written, so it has no result, and the bank's views and
+sign-off figures above are those of the first pass.

@@ -146,10 +146,22 @@ The newer router routes B in 72 s, but with 170,200 of wire overflow and
 has no routed database, GDS, views, sign-off run or flat timing in this
 session.
 
-The next floorplan change should keep cells out of a strip in front of every
-bank's pin edge, so that each pin can turn onto M4 and M6 without meeting the
-hub's own wiring, and should give the row 2 channel's traffic a path over
-banks 3 and 4 on M7.
+B's route was still in its overflow iterations when this record was written,
+75 of them after 2 h 40 min, and it is stopped with the session.
+
+One more floorplan was tried in a scratch worktree and is not committed: a
+4 um hard placement blockage in front of every bank's pin edge, so that each
+pin can turn onto M4 and M6 without meeting the hub's own wiring. Its repair
+reached -67.6 ps, but the stage then stopped on 192 cells off their rows::
+
+    [WARNING DPL-0004] Placed in rows check failed (192).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The strips cut the rows in front of the pins into pieces that the scan lockup
+latches, the tie cells beside the pins and the tap keep-outs did not fit, so
+the strips need rows cut to match, as the bank's channels have. Giving the
+row 2 channel's traffic a path over banks 3 and 4 on M7 is the other open
+item.
 
 Not run: detailed route, ECO, GDS, views, sign-off and the flat checks of the
 top. Attempt C was placed only.
