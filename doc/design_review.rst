@@ -111,11 +111,12 @@ covers it.
        17,000 estimate.
      - medium
      - The top is counted at its first synthesis. The spine is sized from
-       that count and from the buses that run along it (84 um). Read returns
-       are ORed per column of banks.
+       that count and from the nets that cross it lengthwise at placement
+       (120 um). Read returns are ORed per column of banks.
      - first synthesis count in the runs table (top_r1_place: 55,563
        cells, three times the estimate); the global router's congestion
-       map of the 54 um spine (top_r3_route); still open
+       maps of the 54 and 84 um spines (top_r3_route); the 120 um spine's
+       route (top_r4_route); still open
    * - R1
      - One queue drains at one cell per cycle. Sub-list 0 holds A (bank 2)
        then E (bank 5). With four sub-lists, E must be picked at edge 6, when

@@ -324,30 +324,37 @@ that none is wider than 12 um, and come out at 11.83 um between columns and
 Spine
 ~~~~~
 
-The spine is sized by its wires more than by its cells. Over a bank the top
-has only M6 and M7, and the bank's pins all face the spine or the row 2
-channel, so the buses run along the spine. West of the hub a cut across the
-spine meets the write bus to every bank (608 bits of data, descriptor and
-link), the read return of column 0 (608 bits) and the ingress cell on its way
-from the west pins (about 580 bits), some 1,800 wires. East of the hub the
-write bus, the read return of column 2 and the egress cell give the same
-count. The horizontal layers give 25.6 (M2), 20.8 (M4) and 15.6 (M6) tracks
-per um, 62 in all, or 46.5 after the router's 25% adjustment. If the buses are
-to take no more than half of them, leaving the rest to the hub's own wiring,
-the spine needs 1,800 / (0.5 x 46.5) = 77 um. The 2 um M6 branch of the
-H-tree, the tap keep-outs and a row pair of margin at each side bring this to
-84 um.
+The spine is sized by the wires that run along it. Over a bank the top has
+only M6 and M7, and the bank's pins all face the spine or the row 2 channel, so
+the buses and the hub's own wiring stay in the spine. West of the hub a cut
+across the spine meets the write bus to every bank (608 bits of data,
+descriptor and link), the read return of column 0 (608 bits) and the ingress
+cell on its way from the west pins (about 580 bits), some 1,800 wires. Inside
+the hub the hub's own nets add far more. In the placement on an 84 um spine
+(run ``top_r3_route``, placement C) the worst cut, at x = 270 um in the queue manager, was
+crossed by 3,712 nets, of which 3,438 were the hub's own and 274 went to banks.
+
+The horizontal layers give 25.6 (M2), 20.8 (M4) and 15.6 (M6) tracks per um.
+We count M2 at half, because the cells' pins take much of it, and the router's
+25% adjustment then leaves 0.75 x (12.8 + 20.8 + 15.6) = 36.9 tracks per um.
+To keep the worst cut at 85% of its tracks the spine needs
+3,712 / (0.85 x 36.9) = 118 um, and the row grid makes it 120.42 um. The 2 um
+M6 branch of the H-tree and the tap keep-outs fit in that margin. A taller hub
+is also a narrower one, so its nets get shorter, while the supply at a cut grows
+with the height alone.
 
 A first spine of 54 um had been sized from the hub's cells alone (6,261 um2
 at 55% density, about half the die wide). The global router found every gcell
 of that spine at 70 to 100% of its tracks while the M6 and M7 over the banks
-stayed below 20%, and it did not converge (the run ``top_r2_route``).
+stayed below 20%, and it did not converge (the run ``top_r2_route``). An 84 um
+spine, sized from the buses alone, cut the router's overflow by 28% and still
+did not converge (the run ``top_r3_route``).
 
-The hub now sits at 45% density across the spine's full height. With the
-routed bank of 144.13 x 121.50 um the die is 476.50 um wide and
-10.26 + 3 x 121.50 + 84.24 + 11.88 + 10.26 = 481.14 um tall on the row grid,
-inside the first estimate of 480 x 510 um. The notch is 154.22 x 131.76 um,
-from 11.83 um east of bank 7 and from the bottom of row 2.
+The hub sits at 40% density across the spine's full height. With the routed
+bank of 144.13 x 121.50 um the die is 476.50 um wide and
+10.26 + 3 x 121.50 + 120.42 + 11.88 + 10.26 = 517.32 um tall on the row grid,
+1.4% taller than the first estimate of 480 x 510 um. The notch is
+154.22 x 131.76 um, from 11.83 um east of bank 7 and from the bottom of row 2.
 
 OpenROAD keeps a rectangular die here, so the notch is a hard placement
 blockage with routing obstructions on M1 to M9, and the rows beside it stop
@@ -357,11 +364,19 @@ south edge, because the rail along that edge feeds the row below it.
 Hub and merges
 ~~~~~~~~~~~~~~
 
-The hub is an inclusive region of 153.4 x 83.2 um centred on the H-tree trunk,
+The hub is an inclusive region of 126.6 x 119.3 um centred on the H-tree trunk,
 found from the cells' names, which is why the top is synthesized with its
 hierarchy kept. The merges of columns 0 and 2 have their own regions, across
 the x span of the ``rd_data`` pins of banks 0 and 2 and the height of the
 spine. Repair buffers join no region.
+
+Ingress needs regions too. The launch register (``wr_data`` and ``wr_desc``)
+drives nets that reach all eight banks, so wire length gives it no place of its
+own, and without a region the placer packed it, and the two 512-bit stages
+before it, into the row 2 channel (run ``top_r4_route``). The launch register
+therefore joins the hub, and the input register (``port_*``) has a 3.46 um
+region at the west end of the spine beside the ``in_*`` pins. The decision
+stage between them is left free.
 
 Pins
 ~~~~

@@ -31,7 +31,7 @@ set route_layers M2-M7
 # floorplan
 set edge_strip 10.0
 set bank_channel 12.0
-set spine_height 84.0
+set spine_height 120.0
 set core_margin 1.08
 set tap_keepout 3.0
 set htree_width 2.0

@@ -159,12 +159,16 @@ close $tap_report
 # hub at the spine's centre
 # The hub is an inclusive region sized from its own cells at the hub density,
 # the full height of the spine. Repair buffers stay free to leave it.
+# The ingress launch registers join it. They drive the write bus to all eight
+# banks, so wire length gave them no place of their own, and the placer had
+# packed them with the two stages before them into the row 2 channel.
 set hub_area 0.0
 set hub_cells {}
+set hub_patterns [concat [lmap unit [concat $hub_units u_column1_merge] {string cat $unit /*}] {u_ingress/wr_*}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  foreach unit [concat $hub_units u_column1_merge] {
-    if {[string match $unit/* $name]} {
+  foreach pattern $hub_patterns {
+    if {[string match $pattern $name]} {
       lappend hub_cells $inst
       set hub_area [expr {$hub_area + [[$inst getMaster] getArea] / double($dbu) / $dbu}]
       break
@@ -180,6 +184,25 @@ foreach inst $hub_cells {
 }
 puts [format "floorplan: hub %d cells, %.0f um2, region %.3f x %.3f um at x %.3f" \
   [llength $hub_cells] $hub_area $hub_width [expr {$spine_top - $spine_y - 1.08}] $hub_x]
+
+# ingress input registers at the west end of the spine, beside the in_* pins
+set input_area 0.0
+set input_cells {}
+foreach inst [$block getInsts] {
+  if {[string match {u_ingress/port_*} [$inst getName]]} {
+    lappend input_cells $inst
+    set input_area [expr {$input_area + [[$inst getMaster] getArea] / double($dbu) / $dbu}]
+  }
+}
+set input_x [snap_up $core_margin 0.432]
+set input_width [snap_up [expr {$input_area / $hub_density / ($spine_top - $spine_y - 1.08)}] 0.432]
+set input [odb::dbRegion_create $block ingress_input]
+odb::dbBox_create $input [um $input_x] [um [expr {$spine_y + 0.54}]] [um [expr {$input_x + $input_width}]] [um [expr {$spine_top - 0.54}]]
+foreach inst $input_cells {
+  $input addInst $inst
+}
+puts [format "floorplan: ingress input registers, %d cells, %.0f um2, region %.3f um wide" \
+  [llength $input_cells] $input_area $input_width]
 
 # column merges where columns 0 and 2 meet the spine, across their banks' rd_data pins
 foreach column {0 2} bank {u_bank0 u_bank2} {
