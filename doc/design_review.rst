@@ -63,7 +63,10 @@ covers it.
        edge 6, and writes to one index stay in order in the staging FIFO.
      - message model; ``reuse`` with cut-through and immediate index reuse,
        and with every queue holding one cell alone in its next sub-list
-       while the queues after it are decided
+       while the queues after it are decided; ``hot_bank``, in which an idle
+       host's cells are read while their cell writes are still staged in
+       bank 0, some of them beside a drained slot that holds an older cell
+       of the same index
    * - L2
      - Hosts out of credit, lossy queues fill to the packet reserve, then a
        lossless packet finds one free cell and is dropped while its XOFF bit
@@ -128,7 +131,8 @@ covers it.
        still runs at one cell per cycle.
      - pipeline model, whose stall-off variant overflows, ``single_queue``
        and ``hot_bank``, which reads each of four banks while only that bank
-       has free cells and fills both of its staging FIFOs to 4 entries
+       has free cells and fills both of its staging FIFOs to 4 entries, as
+       its ``STAGE_MAX`` must then show
    * - R2
      - A lossless queue over its dynamic threshold drops the MAC's next
        packet, already begun, with most of the buffer free. A slowing host

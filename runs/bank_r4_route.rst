@@ -67,5 +67,24 @@ Second ECO
 pass's extraction read the first pass's result as -47.4 ps setup and -5.4 ps
 hold, with the same 471 ps slew at the loads of ``lk_index[4]``, which
 confirms sign-off's figures. The second pass was still in detailed routing
-when this record was written, so it has no result, and the bank's views and
-sign-off figures above are those of the first pass.
+when that session ended.
+
+It ran again from the start in the next session. Its repair, on the first
+pass's extracted wires, went as follows (5_4_eco.log)::
+
+    setup    0* ... -47.359   -135.7  ...  175 | u_cell_fifo.match\[1\]$_SDFF_PP0_/D
+          final ... -22.374    -22.4  ...    4 | u_cell_fifo.g_slot\[3\].u_icg.u_cell/ENA
+    slew     Found 21 slew violations. Inserted 35 buffers in 21 nets.
+    hold     0 ... -5.351 -26.618 | g_data[2].u_sram.u_macro/wd_in[69]
+         final ... 12.008   0.000   (605 hold buffers)
+    eco: 4173 nets rerouted
+
+The detailed router then went from 12,466 violations after its first
+iteration to 81 after the eleventh and 21 after the 45th, and stayed at 21
+through the 50th. With three other jobs on the machine each iteration took
+about ten minutes, so the run was stopped at the 50th of 64 iterations to land
+this session's work. The second pass therefore has no routed result, no views
+and no sign-off figures, and the bank's views are still those of the first
+pass. The figures above from its repair are estimates on the first pass's
+wires, before its own reroute. That reroute touched 4,173 nets, so a pass of
+this kind again moves wires that its repair had judged.

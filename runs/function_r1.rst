@@ -49,3 +49,42 @@ The rest survive for one of three reasons:
 The stall is covered by the pipeline model, whose variant without the stall
 overflows a FIFO. The top's mutant bar is open and listed in
 signoff/pending.
+
+Bank mutants with the top's bench alone
+---------------------------------------
+
+At a release the bank's mutant bars count the top's bench alone, without the
+bank's own bench. In the bank_r4_route sign-off that bench caught 23 of 30
+(76.7%) and 18 of 20 in control logic. ``hot_bank`` now has a phase in which
+bank 0 is the only bank with free cells while an idle host's cells are read,
+so cell writes are staged and read back while staged, some beside a drained
+slot holding an older cell of the same index. It also reads every bank's
+``STAGE_MAX`` and requires both fields at 4 once a phase has filled them.
+``signoff run --only lock,design,bench,coverage,mutants`` at both levels, on
+the bench of this landing, then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Bench time (12 runs)
+   * - pbm_bank, top bench alone
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95.0%)
+     - 35.8 s
+   * - pbm_top
+     - 27 of 30 (survivors 10, 16, 23)
+     - 19 of 20 (survivor 107)
+     - 37.7 s
+
+The bench times were taken on a loaded machine and are close to the 40 s
+that sign-off allows. Bank mutants 2, 7, 14, 25 and 101 still pass the top's
+bench. Judging from the RTL, 2 and 101 write only the word being read, which
+is freed and fully rewritten before its next read. 7 inverts a link bit that
+the top writes as zero and never returns to a port. 14 needs two staged
+writes to one index, which needs fewer free cells than admission ever leaves.
+25 costs bank 0 one index, which changes only which bank a cell goes to, and
+the interface leaves that choice open. These reasons come from reading the
+RTL and were not proved.

@@ -351,6 +351,7 @@ module pbm_tb;
   longint      peak_cells = 0;
   longint      window_peak = 0;
   int          cell_stage_seen [8];
+  int          stage_max_read [8];
 
   // measurements
   bit          measure_on = 1'b0;
@@ -1627,8 +1628,27 @@ module pbm_tb;
                        cell_stage_seen[b], value & 15, window_peak));
       if (value >= 0)
         cell_stage_seen[b] = value & 15;
+      stage_max_read[b] = value;
     end
     window_peak = adm_total + unk_total - left_total;
+  endtask
+
+  // The hot bank must have filled both of its staging FIFOs since the core
+  // reset, or the run did not reach the case it exists for.
+  task automatic check_stage_full(string where);
+    int cell_top;
+    int link_top;
+    cell_top = 0;
+    link_top = 0;
+    foreach (stage_max_read[b]) begin
+      if ((stage_max_read[b] & 15) > cell_top)
+        cell_top = stage_max_read[b] & 15;
+      if (((stage_max_read[b] >> 4) & 15) > link_top)
+        link_top = (stage_max_read[b] >> 4) & 15;
+    end
+    if (cell_top != STAGE_LIMIT || link_top != STAGE_LIMIT)
+      fail($sformatf("%s: highest STAGE_MAX is link %0d cell %0d, expected %0d in both", where, link_top, cell_top,
+                     STAGE_LIMIT));
   endtask
 
   task automatic finish_run();
@@ -1991,6 +2011,7 @@ module pbm_tb;
     one_bank_hot(6, 1);
     one_bank_hot(3, 0);
     one_bank_hot(0, 2);
+    staged_reads(0, 4);
     check_banks_free("after the hot banks");
   endtask
 
@@ -2057,7 +2078,69 @@ module pbm_tb;
     mac_reaction = 0;
     drain();
     check_stage_max($sformatf("host %0d bank hot", host));
+    check_stage_full($sformatf("host %0d bank hot", host));
     check_status($sformatf("host %0d bank hot", host));
+  endtask
+
+  // Cells of an idle guest host read while their writes are still staged.
+  // The rotation fill leaves the guest no cells, its share going to a parked
+  // host. The hot host then drains its own bank while parked cells take the
+  // last free indices of every other bank. Every later cell goes to the hot
+  // bank, and one written in a cycle that reads that bank is staged.
+  task automatic staged_reads(int host, int guest);
+    int cells;
+    int park;
+    int delivered;
+    ring_write(0, 8'h02, 8'h0F);
+    wait_core(RECOVERY + 50);
+    credits_all(0);
+    core_reset(16);
+    wait_ready();
+    mac_reaction = 2;
+
+    // rotation fill, the guest's share parked
+    plan(host ^ 1, 0, 1, 0);
+    cells = TOTAL - P_RESERVE - 16;
+    park = (host + 1) % 8;
+    for (int j = 0; j < cells; j++) begin
+      int target;
+      target = j % 8;
+      if (target == guest)
+        target = park;
+      plan(target, target == host ? 0 : (j / 8) % 4, 1, 2);
+    end
+    wait_mac_idle();
+    wait_core(50);
+    check_banks_sum($sformatf("host %0d guest %0d fill", host, guest));
+
+    // use up the other banks while the hot bank is read
+    credit_mode[host] = 1;
+    for (int i = 0; i < 7 * (BANK_CELLS - cells / 8) + 8; i++)
+      plan(park, i % 4, 1, i == 0 ? 6 : 0);
+    wait_mac_idle();
+
+    // sparse guest cells while the hot host still reads its bank
+    delivered = delivered_cells;
+    credit_mode[guest] = 1;
+    for (int i = 0; i < 24; i++)
+      plan(guest, i % 4, 1, 3);
+    wait_mac_idle();
+    wait_core(150);
+
+    // Isolated four-cell packets on an idle bank. The fourth cell is written
+    // as the first is read, so it is staged, and the last three reads meet
+    // that one entry. An index comes back about ten writes after its last
+    // use, so the slot behind the entry often holds an older cell of the
+    // index being read.
+    for (int i = 0; i < 40; i++)
+      plan(guest, i % 4, 4, 12);
+    wait_mac_idle();
+    wait_core(50);
+    $display("staged reads: %0d cells delivered to hosts %0d and %0d", delivered_cells - delivered, host, guest);
+    mac_reaction = 0;
+    check_stage_max($sformatf("host %0d guest %0d staged reads", host, guest));
+    drain();
+    check_status($sformatf("host %0d guest %0d staged reads", host, guest));
   endtask
 
   // Bank FREE read over and over while traffic moves it. The high byte of a
@@ -2780,6 +2863,7 @@ module pbm_tb;
       bank_scratch[h] = 0;
       host_last_accept[h] = 0;
       cell_stage_seen[h] = 0;
+      stage_max_read[h] = -1;
     end
     for (int c = 0; c < 4; c++) begin
       drops_exp[c] = 0;

@@ -51,8 +51,13 @@ foreach cell [all_registers -clock core_clk -edge_triggered -cells] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  # The twin is a new instance, so it joins the old one's placement region by hand.
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set twin [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  if {$region ne "NULL"} {
+    $region addInst $twin
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$twin findITerm $pin] connect $net
