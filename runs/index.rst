@@ -89,6 +89,24 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - not measured
      - not run
      - 150,507 (66%, with banks)
+   * - `top_r4_route <top_r4_route.rst>`_ A
+     - pbm_top
+     - 4_cts (scratch folder); global route stopped
+     - -79.1 (placement), +125.4 (tree stage)
+     - -48.8 (placement)
+     - -50.2 (tree stage)
+     - 154,907 wire overflow on the congestion map
+     - not run
+     - 150,753 (62%, with banks)
+   * - `top_r4_route <top_r4_route.rst>`_ B
+     - pbm_top
+     - 3_place (ingress regions lost at the scan stage, placement as A)
+     - -79.1 (placement)
+     - -48.8 (placement)
+     - -0.2 (placement)
+     - not mapped
+     - not run
+     - 150,753 (62%, with banks)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
