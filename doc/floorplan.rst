@@ -376,7 +376,9 @@ own, and without a region the placer packed it, and the two 512-bit stages
 before it, into the row 2 channel (run ``top_r4_route``). The launch register
 therefore joins the hub, and the input register (``port_*``) has a 3.46 um
 region at the west end of the spine beside the ``in_*`` pins. The decision
-stage between them is left free.
+stage between them is left free. Whether the global placer honours these
+regions has not been shown yet: its log names only the top-level region
+(run ``top_r4_route``).
 
 Pins
 ~~~~

@@ -122,7 +122,19 @@ What was not run
 Attempt C, the placement with the regions held through the scan stage, was
 started at the end of the session and had not finished when this record was
 written, so the effect of the two regions on the row 2 channel and on the
-launch register's paths has not been measured.
+launch register's paths has not been measured. Its timing repair started from
+exactly attempt A's figures (-1,020.679 ps and -810,702.8 ps over 3,128
+endpoints), and its global placement log, like every earlier one, names only
+the top-level region::
+
+    [INFO GPL-0032] ---- Initialize Region: Top-level
+
+So the global placer does not appear to read these regions at all, and the
+hub's cells may have reached the hub only through legalization. Until that is
+settled, the regions cannot be taken as a fix. The next step is to check where
+C places ``port_data`` and ``wr_data``, and if they have not moved, to bound
+them by another means, for example a placement blockage over the row 2
+channel.
 
 No global route of this floorplan has finished, so there is still no routed
 top, GDS, sign-off run or flat timing. The cut counts above come from a
