@@ -104,3 +104,34 @@ reason = "the top's scan chains are stitched by the flow after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch ahead of each chain's first bank gives that bank, on another H-tree tap, half a cycle of hold margin"
+
+# settings from the ring to the core, and status back, each by four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_settings_cdc.acknowledge", "u_regs.u_settings_cdc.request", "u_regs.u_status_cdc.acknowledge", "u_regs.u_status_cdc.request"]
+reason = "request and acknowledge of both handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_settings_cdc.hold_data", "u_regs.u_status_cdc.hold_data"]
+to = ["u_regs.u_settings_cdc.dst_data", "u_regs.u_status_cdc.dst_data"]
+reason = "the word is held while the request is high and loaded on the synchronized request"
+
+# resets, asserted asynchronously and released through a two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.ring_reset", "u_reset.u_ring_sync.meta", "u_reset.u_ring_sync.reset"]
+reason = "ring reset synchronizer and its registered copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.core_reset", "u_reset.u_core_sync.meta", "u_reset.u_core_sync.reset"]
+reason = "core reset synchronizer and its registered copy"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_reset.credit_ready"]
+reason = "credit_ready must fall with the pin, before the next edge, so its register is cleared asynchronously. Its D input is held low by the synchronized reset through the recovery cycles, so the release of the clear never changes it"

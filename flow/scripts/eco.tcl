@@ -61,7 +61,36 @@ dict for {name net} $touched {
 }
 tee -append -file $report [list puts "eco: [dict size $touched] nets rerouted"]
 global_route -end_incremental -congestion_report_file $out_dir/reports/${stage}_congestion.rpt
-detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
+set drc_file $out_dir/reports/${stage}_drc.rpt
+detailed_route -output_drc $drc_file -droute_end_iter 32 -verbose 1 -or_seed 1
+
+# The second pass once held 21 markers through its last 30 iterations, about five
+# hours, because the router kept their wires. Their nets lose every wire and are
+# joined again from the guides.
+for {set round 1} {$round <= 2} {incr round} {
+  set marked [dict create]
+  if {[file exists $drc_file]} {
+    set drc [open $drc_file]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set marked $name $net
+      }
+    }
+    close $drc
+  }
+  if {[dict size $marked] == 0} {
+    break
+  }
+  dict for {name net} $marked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  tee -append -file $report [list puts "eco: round $round reroutes [dict size $marked] nets at the markers"]
+  detailed_route -output_drc $drc_file -droute_end_iter 16 -verbose 1 -or_seed 1
+}
 
 # fill again
 # Each Vt has its own implant, so every flavour in use needs fillers of its own (DPL-0050).
@@ -76,8 +105,8 @@ global_connect
 check_placement
 
 set drc_count 0
-if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
-  set drc [open $out_dir/reports/${stage}_drc.rpt]
+if {[file exists $drc_file]} {
+  set drc [open $drc_file]
   set drc_count [regexp -all {violation type} [read $drc]]
   close $drc
 }
