@@ -364,21 +364,33 @@ south edge, because the rail along that edge feeds the row below it.
 Hub and merges
 ~~~~~~~~~~~~~~
 
-The hub is an inclusive region of 126.6 x 119.3 um centred on the H-tree trunk,
+The hub is an inclusive region of 130.0 x 119.3 um centred on the H-tree trunk,
 found from the cells' names, which is why the top is synthesized with its
 hierarchy kept. The merges of columns 0 and 2 have their own regions, across
 the x span of the ``rd_data`` pins of banks 0 and 2 and the height of the
 spine. Repair buffers join no region.
 
-Ingress needs regions too. The launch register (``wr_data`` and ``wr_desc``)
-drives nets that reach all eight banks, so wire length gives it no place of its
-own, and without a region the placer packed it, and the two 512-bit stages
-before it, into the row 2 channel (run ``top_r4_route``). The launch register
-therefore joins the hub, and the input register (``port_*``) has a 3.46 um
-region at the west end of the spine beside the ``in_*`` pins. The decision
-stage between them is left free. Whether the global placer honours these
-regions has not been shown yet: its log names only the top-level region
-(run ``top_r4_route``).
+Ingress needs a place of its own. The launch register (``wr_data`` and
+``wr_desc``) drives nets that reach all eight banks, so wire length gives it no
+place of its own, and the placer once packed it, and the two 512-bit stages
+before it, into the row 2 channel (run ``top_r4_route``). The decision and
+launch registers and their clock gates therefore belong to the hub, which is
+where the latency table puts edges 1 and 2, and the input register
+(``port_*``) has a 3.46 um region at the west end of the spine beside the
+``in_*`` pins.
+
+Neither OpenROAD's global placer nor its legalizer holds a cell to a plain
+region (a legalized hub once had 4,093 of its 32,807 cells outside it), so the
+placement script puts these registers in place itself, after global placement
+and before any repair. The input register moves to the nearest point of its
+strip. Bit i of the write bus has its pin at the same offset along the pin
+edge of every bank, so the decision and launch registers of bit i stand under
+the middle column's pin of bit i, x = 172.4 um for bit 0 to 291.0 um for the
+last descriptor bit. They fill two bands of twelve rows each, just below and
+just above the spine's centre line, at about half density and clear of the
+pin edges of both bank rows. When the same registers were pulled to the hub's
+nearest edge instead, they stood in a line at the pins of bank 4 and
+overflowed there (run ``top_r5_place``).
 
 Pins
 ~~~~

@@ -159,12 +159,14 @@ close $tap_report
 # hub at the spine's centre
 # The hub is an inclusive region sized from its own cells at the hub density,
 # the full height of the spine. Repair buffers stay free to leave it.
-# The ingress launch registers join it. They drive the write bus to all eight
-# banks, so wire length gave them no place of their own, and the placer had
-# packed them with the two stages before them into the row 2 channel.
+# The ingress decision and launch registers join it, with their clock gates.
+# The launch register drives the write bus to all eight banks, so wire length
+# gave it no place of its own, and the placer had packed it with the two stages
+# before it into the row 2 channel.
 set hub_area 0.0
 set hub_cells {}
-set hub_patterns [concat [lmap unit [concat $hub_units u_column1_merge] {string cat $unit /*}] {u_ingress/wr_*}]
+set hub_patterns [concat [lmap unit [concat $hub_units u_column1_merge] {string cat $unit /*}] \
+  {u_ingress/stage_* u_ingress/wr_* u_ingress/u_stage_gate/* u_ingress/u_launch_gate/*}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   foreach pattern $hub_patterns {

@@ -19,6 +19,69 @@ remove_buffers
 # global placement
 global_placement -timing_driven -routability_driven -skip_io -density $place_density
 
+proc region_members_outside {block} {
+  set counts {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set outside 0
+    foreach inst [$region getRegionInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+        incr outside
+      }
+    }
+    lappend counts [$region getName] $outside [llength [$region getRegionInsts]]
+  }
+  return $counts
+}
+
+# ingress registers
+# Neither the global placer nor the legalizer holds cells to a plain region, so
+# the ingress registers are put in place here, before repair buffers their nets.
+# The input register goes to the nearest point of its strip at the west edge.
+set input [$block findRegion ingress_input]
+set box [lindex [$input getBoundaries] 0]
+foreach inst [$input getRegionInsts] {
+  set cell [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set x [expr {min(max($x, $x - [$cell xMin] + [$box xMin]), $x - [$cell xMax] + [$box xMax])}]
+  set y [expr {min(max($y, $y - [$cell yMin] + [$box yMin]), $y - [$cell yMax] + [$box yMax])}]
+  $inst setLocation $x $y
+}
+
+# Bit i of the write bus has its pin at the same offset along every bank's pin
+# edge. Its decision and launch registers therefore stand under the middle
+# column's pin of bit i, in two bands of twelve rows on either side of the
+# spine's centre line, about half full and clear of both pin edges. Pulled to
+# the hub's edge instead, they packed at the pins of bank 4 and overflowed there.
+set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
+set centre [expr {([$hub_box yMin] + [$hub_box yMax]) / 2}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set middle [$block findInst u_bank1]
+set placed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ingress/(stage|wr)_(data|desc)\\\[([0-9]+)\\\]} [$inst getName] -> stage bus bit]} {
+    continue
+  }
+  set pin [$middle findITerm wr_${bus}\[$bit\]]
+  set x [[$pin getBBox] xMin]
+  set row [expr {$bit % 12}]
+  if {$stage eq "wr"} {
+    set y [expr {round($centre + (2 + $row) * $row_height)}]
+  } else {
+    set y [expr {round($centre - (3 + $row) * $row_height)}]
+  }
+  $inst setLocation $x $y
+  incr placed
+}
+set gate_x [[[$middle findITerm {wr_data[256]}] getBBox] xMin]
+foreach gate {u_ingress/u_stage_gate/u_cell u_ingress/u_launch_gate/u_cell} {
+  [$block findInst $gate] setLocation $gate_x [expr {round($centre)}]
+}
+puts "place: $placed ingress decision and launch registers under the middle column's pins"
+detailed_placement -max_displacement {60 60}
+
 # one tie cell beside each constant input
 foreach tie [list TIELOx1_ASAP7_75t_$flop_vt/L TIEHIx1_ASAP7_75t_$flop_vt/H] {
   repair_tie_fanout -separation 1.0 $tie
@@ -182,6 +245,9 @@ tee -file $report {report_worst_slack -max -digits 1}
 tee -append -file $report {report_tns -digits 1}
 tee -append -file $report {report_worst_slack -min -digits 1}
 tee -append -file $report {report_design_area}
+foreach {name outside members} [region_members_outside $block] {
+  tee -append -file $report [list puts "region $name: $outside of $members cells outside"]
+}
 tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -append -file $report {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1}
 tee -append -file $report {report_checks -path_delay min -group_path_count 3 -digits 1}
