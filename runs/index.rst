@@ -71,6 +71,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 0 at global route
      - 0
      - 9,279 (55%)
+   * - `bank_r5_route <bank_r5_route.rst>`_
+     - pbm_bank
+     - 6_final, GDS and views, full sign-off (second ECO)
+     - -24.8 (sign-off, SS)
+     - -0.27 (sign-off, SS)
+     - -4.1 (sign-off, FF)
+     - 0 at global route
+     - 18 markers, 3 shorts (sign-off routing)
+     - 9,310 (55%)
    * - `top_r3_route <top_r3_route.rst>`_ B
      - pbm_top
      - 4_cts; global route not finished
@@ -107,6 +116,33 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - not mapped
      - not run
      - 150,753 (62%, with banks)
+   * - `top_r5_place <top_r5_place.rst>`_ A
+     - pbm_top
+     - 3_place stopped in repair (every region member pulled in)
+     - not reached
+     - not reached
+     - not reached
+     - not mapped
+     - not run
+     - not reached
+   * - `top_r5_place <top_r5_place.rst>`_ B
+     - pbm_top
+     - 3_place (ingress registers pulled to their regions' edges)
+     - -192.3 (placement)
+     - -246.4 (placement)
+     - -0.2 (placement)
+     - 174,149 wire overflow on the congestion map
+     - not run
+     - 150,709 (62%, with banks)
+   * - `top_r5_place <top_r5_place.rst>`_ C
+     - pbm_top
+     - 3_place (ingress registers under their bits' pins)
+     - -312.0 (placement)
+     - -721.7 (placement)
+     - -0.2 (placement)
+     - 166,916 wire overflow on the congestion map
+     - not run
+     - 150,930 (62%, with banks)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.

@@ -58,3 +58,46 @@ queue manager (bank 5's free-index offer to bank 4's counter through the bank
 choice, with 60 ps wire buffers between the offer units, which the global
 placer spreads towards their banks), and the next are the launch register to
 bank 0, whose last wire spans bank 3 to the row 2 channel with a 961 ps slew.
+
+Attempt C: the decision and launch registers under their bits' pins
+-------------------------------------------------------------------
+
+Bit i of the write bus has its pin at the same offset along every bank's pin
+edge, so the script now puts the decision and launch registers of bit i under
+the middle column's pin of bit i, in two bands of twelve rows about the
+spine's centre line (x = 172.4 um for bit 0 to 291.0 um for the last
+descriptor bit). The input register still goes to the nearest point of its
+strip. The map improved where B had packed the registers::
+
+    Total wire overflow:   166916
+
+    zone            gcells   over capacity   excess
+    hub              48530        197           594   (B: 654 and 2652)
+    spine, rest     127655        309          1877   (B: 550 and 3127)
+    row 2 channel    19205         42           151
+    elsewhere       561955        154          2590
+
+.. image:: top_r5c_congestion.png
+   :width: 480
+
+Placed setup, though, fell to -312.0 ps and -721.7 ns. The worst paths are
+the launch register to bank 0, and the report shows why::
+
+    u_ingress/wr_data[182]$_DFF_P_/QN (SDFHx3_ASAP7_75t_SL)   72.2
+    u_ingress/wire8814/Y (BUFx16f_ASAP7_75t_SL)               39.1
+    u_ingress/wire8812/Y (BUFx16f_ASAP7_75t_SL)              211.7
+    u_ingress/_2034_/Y (CKINVDCx8_ASAP7_75t_SL)               32.5
+    wire5997/Y (BUFx16f_ASAP7_75t_SL)                         43.3
+    wire5995/Y (BUFx16f_ASAP7_75t_SL)                         63.2
+    u_bank0/wr_data[182] (pbm_bank)                          319.9   slew 962.1
+
+The kit's flops have only QN, so each bit of the write bus leaves its launch
+register through an inverter, and the script had moved the register but left
+its inverter where the global placer had put it, towards the row 2 channel.
+Each of the 552 nets therefore ran out to the inverter and back. The script
+now puts each inverter beside its register (552 found on the scan stage's
+database).
+
+The last wire into a bank is also slow in every attempt (961 ps slew, 320 ps)
+where it crosses a bank row, since no repeater can stand over a bank and the
+placement estimate takes the whole span at the lower layers' resistance.
