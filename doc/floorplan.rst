@@ -388,7 +388,8 @@ edge of every bank, so the decision and launch registers of bit i stand under
 the middle column's pin of bit i, x = 172.4 um for bit 0 to 291.0 um for the
 last descriptor bit. They fill two bands of twelve rows each, just below and
 just above the spine's centre line, at about half density and clear of the
-pin edges of both bank rows. When the same registers were pulled to the hub's
+pin edges of both bank rows. The inverter that turns each launch register's
+QN into its write-bus bit stands beside it. When the same registers were pulled to the hub's
 nearest edge instead, they stood in a line at the pins of bank 4 and
 overflowed there (run ``top_r5_place``).
 

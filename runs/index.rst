@@ -143,6 +143,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 166,916 wire overflow on the congestion map
      - not run
      - 150,930 (62%, with banks)
+   * - `top_r5_place <top_r5_place.rst>`_ D
+     - pbm_top
+     - 3_place (C with the launch register's output inverters beside it)
+     - -73.1 (placement)
+     - -0.54 (placement)
+     - -0.3 (placement)
+     - 202,682 wire overflow on the congestion map
+     - not run
+     - 150,816 (62%, with banks)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.

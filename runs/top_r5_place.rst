@@ -101,3 +101,48 @@ database).
 The last wire into a bank is also slow in every attempt (961 ps slew, 320 ps)
 where it crosses a bank row, since no repeater can stand over a bank and the
 placement estimate takes the whole span at the lower layers' resistance.
+
+Attempt D: each output inverter beside its launch register
+----------------------------------------------------------
+
+With the 552 inverters beside their registers, ``repair_design`` took 25
+minutes and resized 1,783 cells, and timing repair started from 2,004
+violating endpoints (A of top_r4_route: 3,128; C: 6,158). Placed setup is the
+best of any top run so far::
+
+    worst slack max -73.1
+    tns max -542.0          (top_r4_route A: -48.8 ns; C: -721.7 ns)
+    final ... -73.127  -300.2  -536.5  45 | u_bank0/free_index[4]
+
+Only 45 endpoints miss, and the write bus no longer leads the list. The row 2
+channel is now nearly empty on the map (6 gcells over capacity), but the
+hub's column is worse, and the total overflow rose::
+
+    Total wire overflow:   202682
+
+    zone            gcells   over capacity   excess
+    hub              48530        522          1503
+    spine, rest     127655        404          2158
+    row 2 channel    19205          6            22
+    elsewhere       561955        156          2649
+
+.. image:: top_r5d_congestion.png
+   :width: 480
+
+The dark line now runs along the hub's north edge, which is the pin edge of
+bank 4. Every write-bus net now starts in the hub, so all of them that go
+north (to banks 3 to 7) cross that edge, where bank 4's own 1,100 data pins
+are also reached, and where wires must climb to M6 and M7 to pass over the
+bank. The next step is to split that demand, for example a launch register
+copy for each bank row, so that the northern and southern buses start at
+their own edges, or a wider hub at a lower density. No global route was run on
+this placement.
+
+What was not run
+----------------
+
+Neither placement of this record went on to the clock tree or global route,
+so the placed figures are against the bank's budget views only. Attempt B's
+debugger trace was taken on a copy of the run, and the zone counts come from
+a short Python reading of the congestion map's CSV, which is not part of the
+flow.

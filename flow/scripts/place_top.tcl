@@ -60,6 +60,7 @@ set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set middle [$block findInst u_bank1]
 set placed 0
+set inverters 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_ingress/(stage|wr)_(data|desc)\\\[([0-9]+)\\\]} [$inst getName] -> stage bus bit]} {
     continue
@@ -74,12 +75,27 @@ foreach inst [$block getInsts] {
   }
   $inst setLocation $x $y
   incr placed
+
+  # The flops have only QN, so the write bus leaves the launch register through
+  # an inverter, which must stand beside it. Left where the global placer had
+  # put it, it stretched 552 nets back towards the row 2 channel.
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach load [$output getITerms] {
+    set cell [$load getInst]
+    if {$cell ne $inst && [string match u_ingress/* [$cell getName]] && [regexp {^(INV|CKINV|BUF)} [[$cell getMaster] getName]]} {
+      $cell setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+      incr inverters
+    }
+  }
 }
 set gate_x [[[$middle findITerm {wr_data[256]}] getBBox] xMin]
 foreach gate {u_ingress/u_stage_gate/u_cell u_ingress/u_launch_gate/u_cell} {
   [$block findInst $gate] setLocation $gate_x [expr {round($centre)}]
 }
-puts "place: $placed ingress decision and launch registers under the middle column's pins"
+puts "place: $placed ingress decision and launch registers under the middle column's pins, $inverters output inverters beside them"
 detailed_placement -max_displacement {60 60}
 
 # one tie cell beside each constant input
