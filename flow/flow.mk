@@ -86,15 +86,12 @@ $(BANK)/5_3_eco.odb: $(BANK)/5_3_eco.hash $(BANK)/5_2_route.odb
 	$(call run,SPEF_OUT=$(BANK)/5_3_eco_before.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_2_route.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(BANK)/logs/5_3_extract.log)
 	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_2_route.odb ECO_STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl,$(BANK)/logs/5_3_eco.log)
 
-# A second pass repairs what the first pass's own reroute left.
-$(eval $(call stamp,$(BANK)/5_4_eco,$(BANK)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(THREADS)))
-$(BANK)/5_4_eco.odb: $(BANK)/5_4_eco.hash $(BANK)/5_3_eco.odb
-	$(call run,SPEF_OUT=$(BANK)/5_4_eco_before.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(BANK)/logs/5_4_extract.log)
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_3_eco.odb ECO_STAGE=5_4_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl,$(BANK)/logs/5_4_eco.log)
-
-$(eval $(call stamp,$(BANK)/6_final,$(BANK)/5_4_eco.hash $(COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/sdc/pbm_bank.sdc,))
-$(BANK)/6_final.gds: $(BANK)/6_final.hash $(BANK)/5_4_eco.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_4_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(BANK)/logs/6_final.log)
+# The bank keeps one ECO pass. A second pass once gained 12 ps of setup, but the
+# wire buffers that it put at the data SRAMs' pin corners left the router with
+# shorts there, where the first pass had routed clean.
+$(eval $(call stamp,$(BANK)/6_final,$(BANK)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/sdc/pbm_bank.sdc,))
+$(BANK)/6_final.gds: $(BANK)/6_final.hash $(BANK)/5_3_eco.odb
+	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(BANK)/logs/6_final.log)
 	$(call run,$(PYTHON_EXE) $(FLOW_DIR)/scripts/stream.py pbm_bank $(BANK)/6_final.def $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram.*',$(BANK)/logs/6_stream.log)
 
 $(eval $(call stamp,$(BANK)/views/views,$(BANK)/6_final.hash $(COMMON) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,))
@@ -112,7 +109,7 @@ bank-groute: $(BANK)/3_2_groute_estimate.odb
 bank-abstract: $(BANK)/pbm_bank.lef
 bank-cts: $(BANK)/4_cts.odb
 bank-route: $(BANK)/5_2_route.odb
-bank-eco: $(BANK)/5_4_eco.odb
+bank-eco: $(BANK)/5_3_eco.odb
 bank-final: $(BANK)/6_final.gds
 bank-views: $(BANK)/views/pbm_bank.lef
 
@@ -158,9 +155,9 @@ $(eval $(call stamp,$(TOP)/5_1_groute,$(TOP)/4_cts.hash $(BANK)/views/views.hash
 $(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.hash $(TOP)/4_cts.odb $(BANK)/views/pbm_bank.lef
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/4_cts.odb $(OPENROAD) $(FLOW_DIR)/scripts/groute_top.tcl,$(TOP)/logs/5_1_groute.log)
 
-$(eval $(call stamp,$(TOP)/5_2_route,$(TOP)/5_1_groute.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/droute.tcl,$(THREADS)))
+$(eval $(call stamp,$(TOP)/5_2_route,$(TOP)/5_1_groute.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/droute_top.tcl,$(THREADS)))
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash $(TOP)/5_1_groute.odb
-	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_1_groute.odb $(OPENROAD) $(FLOW_DIR)/scripts/droute.tcl,$(TOP)/logs/5_2_route.log)
+	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_1_groute.odb $(OPENROAD) $(FLOW_DIR)/scripts/droute_top.tcl,$(TOP)/logs/5_2_route.log)
 
 # The last violations are repaired on the routed database.
 $(eval $(call stamp,$(TOP)/5_3_eco,$(TOP)/5_2_route.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))

@@ -80,6 +80,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 0 at global route
      - 18 markers, 3 shorts (sign-off routing)
      - 9,310 (55%)
+   * - `bank_r6_route <bank_r6_route.rst>`_
+     - pbm_bank
+     - 6_final, GDS and views, full sign-off (one ECO pass)
+     - -37.3 (sign-off, SS)
+     - -0.51 (sign-off, SS)
+     - -3.3 (sign-off, FF)
+     - 0 at global route
+     - 0
+     - 9,279 (55%)
    * - `top_r3_route <top_r3_route.rst>`_ B
      - pbm_top
      - 4_cts; global route not finished

@@ -368,6 +368,12 @@ proc block_fits {box cells orient allowed_blockage} {
       if {![track_clear $pad $net]} {
         return 0
       }
+      # Every drop has a VIA67 or an M7 stub, so a block must not put a pin
+      # under another net's riser, which the placer's register bands can push
+      # it towards.
+      if {![line_clear $px $y1 $y1 $y2 $net]} {
+        return 0
+      }
       switch [lindex $need 0] {
         h {
           set line_x [lindex $need 1]

@@ -1,0 +1,25 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+load_stage $::env(IN_ODB)
+set ::clock_tree_built 1
+read_flow_sdc
+set report $out_dir/reports/5_2_droute.rpt
+file mkdir [file dirname $report]
+
+# The top's route runs alone on the machine, so it takes twelve threads.
+set_thread_count 12
+
+# The guides are the global route's, saved in the database. The route stops
+# after 32 iterations and keeps its markers, which the report counts.
+set_routing_layers -signal $route_layers -clock $route_layers
+detailed_route -output_drc $out_dir/reports/5_2_route_drc.rpt -droute_end_iter 32 -verbose 1 -or_seed 1
+save_stage 5_2_route
+
+tee -file $report {check_antennas}
+set drc_count 0
+if {[file exists $out_dir/reports/5_2_route_drc.rpt]} {
+  set drc [open $out_dir/reports/5_2_route_drc.rpt]
+  set drc_count [regexp -all {violation type} [read $drc]]
+  close $drc
+}
+tee -append -file $report [list puts "detailed route: $drc_count violations left"]
