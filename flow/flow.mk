@@ -165,15 +165,11 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash $(TOP)/5_2_route.odb
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views SPEF_OUT=$(TOP)/5_3_eco_before.spef DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_2_route.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(TOP)/logs/5_3_extract.log)
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_2_route.odb ECO_STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl,$(TOP)/logs/5_3_eco.log)
 
-# A second pass repairs what the first pass's own reroute left.
-$(eval $(call stamp,$(TOP)/5_4_eco,$(TOP)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
-$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.hash $(TOP)/5_3_eco.odb
-	$(call run,BANK_VIEWS_DIR=$(BANK)/views SPEF_OUT=$(TOP)/5_4_eco_before.spef DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(TOP)/logs/5_4_extract.log)
-	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_3_eco.odb ECO_STAGE=5_4_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl,$(TOP)/logs/5_4_eco.log)
-
-$(eval $(call stamp,$(TOP)/6_final,$(TOP)/5_4_eco.hash $(COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/sdc/pbm_top.sdc $(BANK)/6_final.gds,))
-$(TOP)/6_final.gds: $(TOP)/6_final.hash $(TOP)/5_4_eco.odb
-	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_4_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(TOP)/logs/6_final.log)
+# The top, like the bank, keeps one ECO pass, since each pass routes the whole
+# design again.
+$(eval $(call stamp,$(TOP)/6_final,$(TOP)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/sdc/pbm_top.sdc $(BANK)/6_final.gds,))
+$(TOP)/6_final.gds: $(TOP)/6_final.hash $(TOP)/5_3_eco.odb
+	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(TOP)/logs/6_final.log)
 	$(call run,$(PYTHON_EXE) $(FLOW_DIR)/scripts/stream.py pbm_top $(TOP)/6_final.def $@ --lef $(KIT_LEFS) $(BANK)/views/pbm_bank.lef --gds $(KIT_GDS) $(BANK)/6_final.gds --allow-empty 'fakeram.*',$(TOP)/logs/6_stream.log)
 
 $(eval $(call stamp,$(TOP)/views/views,$(TOP)/6_final.hash $(COMMON) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,))
@@ -184,7 +180,7 @@ $(TOP)/views/pbm_top.lef: $(TOP)/views/views.hash $(TOP)/6_final.gds
 
 top-groute: $(TOP)/5_1_groute.odb
 top-route: $(TOP)/5_2_route.odb
-top-eco: $(TOP)/5_4_eco.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP)/views/pbm_top.lef
 

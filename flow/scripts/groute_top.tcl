@@ -6,6 +6,19 @@ read_flow_sdc
 set report $out_dir/reports/5_1_groute.rpt
 file mkdir [file dirname $report]
 
+# The tree builder gives each tree's root net a wide-spacing rule. The router
+# drops such a rule only net by net, each after a full round of overflow
+# iterations (about ten minutes here), so the rules come off first. The H-tree
+# is drawn, not routed, and keeps its own spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "groute: wide-spacing rule taken off $ndr_nets clock nets"
+
 # layers
 set_routing_layers -signal $route_layers -clock $route_layers
 set_global_routing_layer_adjustment $route_layers $route_adjustment
