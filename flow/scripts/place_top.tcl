@@ -96,6 +96,69 @@ foreach gate {u_ingress/u_stage_gate/u_cell u_ingress/u_launch_gate/u_cell} {
   [$block findInst $gate] setLocation $gate_x [expr {round($centre)}]
 }
 puts "place: $placed ingress decision and launch registers under the middle column's pins, $inverters output inverters beside them"
+
+# merge registers
+# The global placer put the merge registers and their OR gates in one band
+# along the spine's north edge, so the merged bus to the east edge and the
+# column returns into the hub shared its 12 um of horizontal tracks, and the
+# global route overflowed at the hub's north-east corner. The register of bit
+# i now stands under the middle column's read pin of bit i, at one of up to twenty
+# heights spread over the spine and clear of the launch bands, and the OR gates of
+# the hub merge and of the middle column stand beside it.
+set spine_low [expr {[$hub_box yMin] + round(8.0 * $dbu)}]
+set spine_high [expr {[$hub_box yMax] - round(8.0 * $dbu)}]
+set heights {}
+for {set level 0} {$level < 20} {incr level} {
+  set y [expr {$spine_low + $level * ($spine_high - $spine_low) / 19}]
+  set y [expr {$y - $y % $row_height}]
+  if {abs($y - $centre) > round(6.0 * $dbu)} {
+    lappend heights $y
+  }
+}
+set merged 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_egress/merge_(data|desc)\\\[([0-9]+)\\\]} [$inst getName] -> bus bit]} {
+    continue
+  }
+  set pin [$middle findITerm rd_${bus}\[$bit\]]
+  if {$pin eq "NULL"} {
+    continue
+  }
+  set x [[$pin getBBox] xMin]
+  set y [lindex $heights [expr {$bit % [llength $heights]}]]
+  $inst setLocation $x $y
+  incr merged
+
+  # the OR gates that feed it, up to two levels back, to its west
+  set next_x $x
+  set front [list [$inst findITerm D]]
+  for {set level 0} {$level < 2} {incr level} {
+    set drivers {}
+    foreach iterm $front {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set cell [$driver getInst]
+      if {![string match u_egress/u_hub_merge/* [$cell getName]] && ![string match u_column1_merge/* [$cell getName]]} {
+        continue
+      }
+      set next_x [expr {$next_x - [[$cell getMaster] getWidth]}]
+      $cell setLocation $next_x $y
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          lappend drivers $input
+        }
+      }
+    }
+    set front $drivers
+  }
+}
+puts "place: $merged merge registers under the middle column's read pins, at [llength $heights] heights"
 detailed_placement -max_displacement {60 60}
 
 # one tie cell beside each constant input
