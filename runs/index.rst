@@ -161,6 +161,24 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 202,682 wire overflow on the congestion map
      - not run
      - 150,816 (62%, with banks)
+   * - `top_r6_route <top_r6_route.rst>`_ D
+     - pbm_top
+     - 5_1_groute, repair stopped in hold repair
+     - -399.2 (global route, after setup repair)
+     - -105.0 (global route)
+     - -167.2 (global route)
+     - 18,277 (global route, 8 iterations)
+     - not run
+     - 151,456 (62%, with banks, tree stage)
+   * - `top_r6_route <top_r6_route.rst>`_ E
+     - pbm_top
+     - 3_place, 4_cts, global route without repair
+     - -15.5 (placement), +128.0 (tree), -509.5 (global route)
+     - -1.52 (placement), -183.2 (global route)
+     - -50.0 (tree), -151.7 (global route)
+     - 9,800 (global route, 8 iterations)
+     - not run
+     - 151,864 (62%, with banks, tree stage)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
