@@ -393,6 +393,16 @@ QN into its write-bus bit stands beside it. When the same registers were pulled 
 nearest edge instead, they stood in a line at the pins of bank 4 and
 overflowed there (run ``top_r5_place``).
 
+The merge register (``merge_data`` and ``merge_desc``, edge 6) is placed the
+same way. The register of bit i stands under the middle column's ``rd_data``
+or ``rd_desc`` pin of bit i, at one of eighteen heights 5.4 um apart over the
+spine and clear of the launch bands, and the OR gates of the hub merge and of
+the middle column's merge stand just west of it. Left to the global placer,
+the whole register and its gates lay in one band along the spine's north
+edge, where the column returns and the merged bus to the east edge then
+shared 12 um of horizontal tracks. Spread over the spine, they halved the
+global route's overflow (run ``top_r6_route``).
+
 Pins
 ~~~~
 
