@@ -3,8 +3,8 @@
 THREADS ?= 8
 CHECKS_OUT ?= build/checks
 CHECK_TIMEOUT ?= 7200
-# The top's shift takes about three hours in Icarus on the placed netlists.
-SCAN_TIMEOUT ?= 21600
+# Limit for each tool run of check-scan. The top's Verilator build takes about seven minutes.
+SCAN_TIMEOUT ?= 3600
 BANK_NETLIST ?= build/bank/6_final.v
 TOP_NETLIST ?= build/top/6_final.v
 # One extraction serves both corners, because the kit has one set of RC rules.

@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the final netlists with the kit's cell models.
+"""Scan shift simulation of the final netlists with cell models built from the kit's Liberty.
 
 We trace every chain through the netlist to find its length and its inversion
 (SDFH has only QN, so each flop inverts), shift a pattern longer than the
-chain through all chains at once in Icarus Verilog with scan_en high, and
-check that each scan_out returns the pattern after exactly the chain length.
+chain through all chains at once in Verilator with scan_en high, and check
+that each scan_out returns the pattern after exactly the chain length.
 """
 
 import argparse
 import collections
+import gzip
 import os
 import random
 import re
+import shutil
+import signal
 import subprocess
 import sys
 
@@ -154,54 +157,76 @@ def port_bits(directions, name):
     return [f"{name}[{i}]" for i in range(high, low + step, step)]
 
 
-def write_models(model_dir, out_path):
-    """The kit's RVT cell models as L, R and SL cells, with a clock-to-output delay on sequential cells.
-
-    The kit has Verilog for its RVT cells only, and every Vt has the same
-    function, so each module is repeated under the L and SL names. In zero-delay
-    simulation the clock tree's buffers let a flop see its neighbour's new value
-    on the same edge, so the register outputs get 10 ps to stand in for clock to
-    output. Clock gates keep their zero delay.
-    """
-    files = sorted(os.path.join(model_dir, name) for name in os.listdir(model_dir)
-                   if name.startswith("asap7sc7p5t_") and name.endswith(".v"))
-    if not files:
-        raise ChainError(f"no cell models in {model_dir}")
-    files.append(os.path.join(model_dir, "empty.v"))
-    primitives = {}
-    modules = []
-    for path in files:
-        with open(path) as stream:
-            text = stream.read()
-        for body in re.findall(r"primitive\b.*?endprimitive", text, re.S):
-            primitives.setdefault(re.match(r"primitive\s+(\w+)", body).group(1), body)
-        for body in re.findall(r"module\b.*?endmodule", text, re.S):
-            if re.search(r"\baltos_(dff|latch)", body) and not re.search(r"module\s+ICG", body):
-                body, count = re.subn(r"\bbuf\s*\((Q|QN)\s*,", r"buf #0.01 (\1,", body)
-                if not count:
-                    raise ChainError(f"no register output found in {body.split('(', 1)[0]}")
-            modules.append(body)
-    with open(out_path, "w") as stream:
-        stream.write("`timescale 1ns/1ps\n")
-        stream.write("\n".join(primitives.values()) + "\n")
-        for vt in ("R", "L", "SL"):
-            for body in modules:
-                stream.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", body) + "\n")
+LIBERTY_RELEASES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz",
+                    "SIMPLE": "211120.lib.gz", "SEQ": "220123.lib"}
+HAND_MODELS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_cells.v")
+SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
+JOBS = 4
 
 
-def write_srams(model_dir, names, out_path):
-    """The kit's SRAM models without their specify blocks, whose edge paths Icarus can't parse."""
-    with open(out_path, "w") as stream:
-        for name in names:
-            path = os.path.join(model_dir, f"{name}.v")
+def liberty_files(liberty_dir):
+    files = []
+    for vt in ("L", "R", "SL"):
+        for group, release in LIBERTY_RELEASES.items():
+            path = os.path.join(liberty_dir, f"asap7sc7p5t_{group}_{vt}VT_SS_nldm_{release}")
             if not os.path.exists(path):
-                raise ChainError(f"missing SRAM model {path}")
-            with open(path) as source:
-                text = source.read()
-            text, count = re.subn(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
-            if count != 1:
-                raise ChainError(f"{path}: expected one specify block, found {count}")
-            stream.write(text + "\n")
+                raise ChainError(f"missing cell library {path}")
+            files.append(path)
+    return files
+
+
+def liberty_cells(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as stream:
+        return set(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", stream.read(), re.M))
+
+
+def write_models(files, out_path, work, timeout):
+    """Behavioural models of every L, R and SL cell, built by Yosys from the SS Liberty.
+
+    Yosys builds each cell from its function, ff and latch groups. The clock
+    gates are described by a statetable, which Yosys skips, so they come from
+    our own models instead.
+    """
+    script = "".join(f"read_liberty -ignore_miss_func {path}\n" for path in files)
+    script += f"write_verilog -noattr {out_path}\n"
+    with open(os.path.join(work, "models.ys"), "w") as stream:
+        stream.write(script)
+    run(["yosys", "-q", "-s", "models.ys"], work, os.path.join(work, "models.log"), timeout)
+    with open(out_path) as stream:
+        built = set(re.findall(r"^module\s+(\w+)", stream.read(), re.M))
+    with open(HAND_MODELS) as stream:
+        hand = set(re.findall(r"^`SCAN_ICG\((\w+)\)", stream.read(), re.M))
+    cells = set()
+    for path in files:
+        cells |= liberty_cells(path)
+    missing = sorted(cells - built - hand)
+    if missing:
+        raise ChainError(f"no model for {len(missing)} cells of the kit, first {missing[0]}")
+    return cells
+
+
+def write_stubs(modules, cells, out_path):
+    """Empty modules for physical-only cells (taps, fillers, decaps), which have no Liberty function."""
+    defined = set(cells) | set(modules) | set(SRAMS)
+    physical = set()
+    for module in modules.values():
+        for master, name, pins in module["instances"]:
+            if master not in defined:
+                if pins:
+                    raise ChainError(f"no model for {master} (instance {name})")
+                physical.add(master)
+    with open(out_path, "w") as stream:
+        for master in sorted(physical):
+            stream.write(f"module {master};\nendmodule\n")
+
+
+def sram_models(model_dir, names):
+    paths = [os.path.join(model_dir, f"{name}.v") for name in names]
+    for path in paths:
+        if not os.path.exists(path):
+            raise ChainError(f"missing SRAM model {path}")
+    return paths
 
 
 def write_bench(path, top, directions, chains, patterns, cycles):
@@ -242,12 +267,30 @@ def write_bench(path, top, directions, chains, patterns, cycles):
 
 
 def run(command, cwd, log, timeout):
+    # Verilator leaves make and the compiler behind on a time-out, so the whole group is killed.
     with open(log, "w") as stream:
-        result = subprocess.run(command, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
-    if result.returncode:
+        process = subprocess.Popen(command, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise ChainError(f"{command[0]} timed out after {timeout} s (see {log})")
+    if process.returncode:
         with open(log) as stream:
             tail = stream.read()[-2000:]
-        raise ChainError(f"{command[0]} failed ({result.returncode}):\n{tail}")
+        raise ChainError(f"{command[0]} failed ({process.returncode}):\n{tail}")
+
+
+def read_shift_log(path, chains):
+    observed = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) != len(chains) + 1 or not words[0].isdigit() or any(word not in ("0", "1") for word in words[1:]):
+                raise ChainError(f"unparsed simulation line in {path}: {line.strip()}")
+            observed[int(words[0])] = words[1:]
+    return observed
 
 
 def main():
@@ -256,13 +299,16 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--bank-netlist", help="the bank's netlist, for the top")
     parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog"))
+    parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"))
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--timeout", type=int, default=21600, help="seconds for each of compile and simulation")
+    parser.add_argument("--timeout", type=int, default=21600, help="seconds for each tool run")
     args = parser.parse_args()
+    if os.path.exists(args.report):
+        os.remove(args.report)
     try:
         lines = check(args)
-    except (OSError, subprocess.TimeoutExpired, netlist.NetlistError, ChainError) as error:
+    except (OSError, subprocess.SubprocessError, netlist.NetlistError, ChainError) as error:
         print(f"FAIL: scan {args.level}: {error}")
         with open(args.report, "w") as stream:
             stream.write(f"FAIL: scan {args.level}: {error}\n")
@@ -318,33 +364,58 @@ def check(args):
     if off:
         raise ChainError(f"{len(off)} scan flops are on no chain, first {off[0]}")
 
-    # bench
+    # models and bench
+    netlist_modules = dict(bank_modules)
+    if args.level == "top":
+        netlist_modules.update(modules)
     models = os.path.join(args.work, "cells.v")
-    write_models(os.path.join(args.models, "stdcell"), models)
-    srams = os.path.join(args.work, "srams.v")
-    write_srams(args.models, ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"), srams)
+    cells = write_models(liberty_files(args.liberty), models, args.work, args.timeout)
+    stubs = os.path.join(args.work, "physical.v")
+    write_stubs(netlist_modules, cells, stubs)
+    srams = sram_models(args.models, SRAMS)
     patterns = [pattern_bits(chain["length"] + 64, seed=index) for index, chain in enumerate(chains)]
     cycles = max(chain["length"] for chain in chains) + max(len(bits) for bits in patterns) + 2
     bench = os.path.join(args.work, "scan_tb.v")
     write_bench(bench, top, module["directions"], chains, patterns, cycles)
 
-    # simulation
-    run(["iverilog", "-g2012", "-o", "scan_tb.vvp", "-s", "scan_tb", bench, models, srams] + sources,
+    # compile
+    # Verilator's default -Os is replaced by a plain -O2 without -march=native, so every host builds the same code.
+    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True, check=True, timeout=60).stdout.strip()
+    build = os.path.join(args.work, "obj")
+    shutil.rmtree(build, ignore_errors=True)
+    run(["verilator", "--binary", "-j", str(JOBS), "--top-module", "scan_tb", "--timescale", "1ns/1ps",
+         "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
+         "--Mdir", build, "-o", "scan_tb",
+         "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2",
+         bench, HAND_MODELS, models, stubs] + srams + sources,
         args.work, os.path.join(args.work, "compile.log"), args.timeout)
-    run(["vvp", "-n", "scan_tb.vvp"], args.work, os.path.join(args.work, "simulate.log"), args.timeout)
+
+    # simulation
+    # Verilator has no unknown value, so we shift twice, from all-zero and from all-one registers,
+    # and a bit on which the runs differ counts as unknown. Before the chain is full every bit must differ.
+    observed_runs = []
+    for fill in (0, 1):
+        folder = os.path.join(args.work, f"fill{fill}")
+        os.makedirs(folder, exist_ok=True)
+        log = os.path.join(folder, "shift.log")
+        if os.path.exists(log):
+            os.remove(log)
+        run([os.path.join(build, "scan_tb"), f"+verilator+rand+reset+{fill}"],
+            folder, os.path.join(folder, "simulate.log"), args.timeout)
+        observed_runs.append(read_shift_log(log, chains))
 
     # compare
     observed = {}
-    with open(os.path.join(args.work, "shift.log")) as stream:
-        for line in stream:
-            words = line.split()
-            if len(words) != len(chains) + 1 or not words[0].isdigit():
-                raise ChainError(f"unparsed simulation line: {line.strip()}")
-            observed[int(words[0])] = words[1:]
-    if len(observed) != cycles:
-        raise ChainError(f"simulation logged {len(observed)} of {cycles} cycles")
+    for cycle, zeros in observed_runs[0].items():
+        ones = observed_runs[1].get(cycle)
+        if ones is None:
+            raise ChainError(f"cycle {cycle} is missing from the all-one run")
+        observed[cycle] = [a if a == b else "x" for a, b in zip(zeros, ones)]
+    if len(observed) != cycles or len(observed_runs[1]) != cycles:
+        raise ChainError(f"simulation logged {len(observed)} and {len(observed_runs[1])} of {cycles} cycles")
     lines = [f"scan shift of {args.level} ({', '.join(sources)})",
-             f"cell models from {args.models}, simulated with Icarus Verilog, scan_en high, {cycles} shift cycles",
+             f"cell models from {args.liberty} (SS) and {HAND_MODELS}, SRAM models from {args.models}",
+             f"simulated with {version} from all-zero and all-one registers, scan_en high, {cycles} shift cycles",
              "", "| chain | from | to | flops | inverts | pattern bits | measured length | result |", "|---|---|---|---|---|---|---|---|"]
     misses = []
     for index, chain in enumerate(chains):
