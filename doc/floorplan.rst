@@ -406,12 +406,24 @@ edge, where the column returns and the merged bus to the east edge then
 shared 12 um of horizontal tracks. Spread over the spine, they halved the
 global route's overflow (run ``top_r6_route``).
 
+The OR gates of the two outer columns' merges (``u_column0_merge`` and
+``u_column2_merge``) keep their place along the spine and take the height of
+the merge register that their bit feeds. Both banks of a column are equally far
+from any height in the spine, so this costs no wire, and each return then
+runs into the hub at its own height. Left where the placer had put them, all
+1,128 gates lay in 5 to 8 um along the spine's north edge, and column 2's
+returns entered the hub there (run ``top_r9_route``).
+
 The egress output register (``output_data``, ``output_user``, ``output_dest``
 and ``output_last``, edge 7) stands at the east edge, each bit level with its
 own ``eg_*`` pin and stacked west from the core's edge where two pins share a
 row. Left to the global placer, which does not see the pins in this flow,
 all 555 bits lay in a 10 um band along the hub's north edge, 180 to 310 um
-from their pins (run ``top_r8_route``).
+from their pins (run ``top_r8_route``). The reset gate in front of each bit (an
+OR of the synchronous reset and the inverted merge bit) stands beside its
+register, and the registers' clock gate stands at the east edge at their
+middle height. Left in the hub, the gates kept the whole bus in that band
+until they turned east (run ``top_r9_route``).
 
 Pins
 ~~~~

@@ -104,7 +104,9 @@ puts "place: $placed ingress decision and launch registers under the middle colu
 # global route overflowed at the hub's north-east corner. The register of bit
 # i now stands under the middle column's read pin of bit i, at one of up to twenty
 # heights spread over the spine and clear of the launch bands, and the OR gates of
-# the hub merge and of the middle column stand beside it.
+# the hub merge and of the middle column stand beside it. The outer columns'
+# OR gates keep their x and move to the same height, which costs them no wire,
+# since both banks of a column are equally far from any height in the spine.
 set spine_low [expr {[$hub_box yMin] + round(8.0 * $dbu)}]
 set spine_high [expr {[$hub_box yMax] - round(8.0 * $dbu)}]
 set heights {}
@@ -116,6 +118,7 @@ for {set level 0} {$level < 20} {incr level} {
   }
 }
 set merged 0
+set side_gates 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_egress/merge_(data|desc)\\\[([0-9]+)\\\]} [$inst getName] -> bus bit]} {
     continue
@@ -129,10 +132,10 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   incr merged
 
-  # the OR gates that feed it, up to two levels back, to its west
+  # the OR gates that feed it, up to three levels back
   set next_x $x
   set front [list [$inst findITerm D]]
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < 3} {incr level} {
     set drivers {}
     foreach iterm $front {
       set net [$iterm getNet]
@@ -144,6 +147,12 @@ foreach inst [$block getInsts] {
         continue
       }
       set cell [$driver getInst]
+      if {[regexp {^u_column[02]_merge/} [$cell getName]]} {
+        lassign [$cell getLocation] column_x
+        $cell setLocation $column_x $y
+        incr side_gates
+        continue
+      }
       if {![string match u_egress/u_hub_merge/* [$cell getName]] && ![string match u_column1_merge/* [$cell getName]]} {
         continue
       }
@@ -158,18 +167,21 @@ foreach inst [$block getInsts] {
     set front $drivers
   }
 }
-puts "place: $merged merge registers under the middle column's read pins, at [llength $heights] heights"
+puts "place: $merged merge registers under the middle column's read pins, at [llength $heights] heights, $side_gates outer column gates level with them"
 
 # egress output registers
 # The global placer does not see the pins, so it had put all the egress output
 # registers in a 10 um band along the hub's north edge, and their nets to the
 # east edge overflowed the global route at the hub's north-east corner. Each
-# now stands at the east edge, level with its own pin, so the bus runs east
-# over the spine's height from the spread merge registers.
+# now stands at the east edge, level with its own pin, with its reset gate
+# beside it, so the bus runs east over the spine's height from the spread
+# merge registers. Their clock gate stands among them.
 set east_x [[$block getCoreArea] xMax]
 set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
 set row_used [dict create]
 set outputs 0
+set input_gates 0
+set output_ys {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_egress/output_(data|user|dest|last)(\\\[([0-9]+)\\\])?\$} [$inst getName] -> bus - bit]} {
     continue
@@ -186,11 +198,28 @@ foreach inst [$block getInsts] {
   set row [expr {(([$box yMin] + [$box yMax]) / 2 - $row_origin) / $row_height}]
   set used [expr {[dict exists $row_used $row] ? [dict get $row_used $row] : 0}]
   set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {$east_x - $used - $width}] [expr {$row_origin + $row * $row_height}]
-  dict set row_used $row [expr {$used + $width}]
+  set y [expr {$row_origin + $row * $row_height}]
+  $inst setLocation [expr {$east_x - $used - $width}] $y
+  set used [expr {$used + $width}]
   incr outputs
+  lappend output_ys $y
+
+  # the register's own input gate stands beside it
+  set net [[$inst findITerm D] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL" && [llength [$net getITerms]] == 2 && [string match u_egress/_* [[$driver getInst] getName]]} {
+    set gate [$driver getInst]
+    set width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {$east_x - $used - $width}] $y
+    set used [expr {$used + $width}]
+    incr input_gates
+  }
+  dict set row_used $row $used
 }
-puts "place: $outputs egress output registers at the east edge, level with their pins"
+set output_ys [lsort -integer $output_ys]
+set gate_y [lindex $output_ys [expr {[llength $output_ys] / 2}]]
+[$block findInst u_egress/u_output_gate/u_cell] setLocation [expr {$east_x - round(12.0 * $dbu)}] $gate_y
+puts "place: $outputs egress output registers at the east edge, level with their pins, $input_gates input gates beside them"
 detailed_placement -max_displacement {60 60}
 
 # one tie cell beside each constant input
