@@ -233,6 +233,24 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 0 (global route estimate)
      - not run
      - 9,028 (54%)
+   * - `top_r9_route <top_r9_route.rst>`_ J
+     - pbm_top
+     - 5_1_groute with setup and hold repair; detailed route stopped after eleven iterations
+     - -38.1 (setup repair's own figure), -193.4 (after the incremental route)
+     - -0.99 (after the incremental route)
+     - -1.7 (after the incremental route)
+     - 3,686 (before repair)
+     - 4,679 router violations after iteration 10, stopped
+     - 152,098 (62%, with banks)
+   * - `top_r9_route <top_r9_route.rst>`_ L
+     - pbm_top
+     - 3_place, 4_cts, global route without repair
+     - -20.3 (placement), -26.3 (tree), -146.8 (global route)
+     - -2.53 (placement), -19.4 (global route)
+     - -0.2 (placement), +0.1 (tree), -36.2 (global route)
+     - 1,111 (global route, 8 iterations)
+     - not run
+     - 151,938 (62%, with banks, tree stage)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
