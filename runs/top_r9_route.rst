@@ -1,5 +1,5 @@
-top_r9_route: J through the global-route stage and into detailed route, and placement L
-=======================================================================================
+top_r9_route: J into detailed route, and placement L through the global-route stage
+===================================================================================
 
 J's global-route stage
 ----------------------
@@ -115,6 +115,39 @@ TNS -760.7 ns).
      - -33.5 ps
      - -36.2 ps
 
+L's global-route stage with repair was run in the scratch folder (two
+threads, 1 h 38 min), and it reached far better timing than J's::
+
+    before repair      worst slack max -146.8   worst slack min -36.2
+    setup repair       -146.8 -> -57.8 ps (3 endpoints), 84 buffers, 846 cells resized
+    hold repair        -36.2 -> +5.0 ps, 438 hold buffers
+    after the incremental route and a fresh estimate:
+    worst slack max -15.4
+    tns max -26.1
+    worst slack min 2.8
+
+This time the incremental route gave slack back rather than taking it. The
+worst path is now a write index to bank 6 (``u_qm/lk_data[5]`` to
+``u_bank6/wr_index[5]``, 235.4 ps on the last wire, slew 709.0 ps), and the
+slew list is still led by the column 1 merge's wire buffers (up to 731.7 ps).
+The same stage in the build folder (``make THREADS=8 top-groute``) gave the
+same placement, the same tree report and the same route before repair
+(1,111 overflow, -146.8 ps), and was stopped during repair. The scratch
+database, from the same scripts and inputs, was put in its place, so that
+the build folder holds L through the global-route stage.
+
+A detailed route of L was started in the scratch folder, on the global route
+before repair, to compare its first iterations with J's::
+
+    iteration          0
+    J (repaired)   68,848 violations, 22 min
+    L (unrepaired) 55,158 violations, 19 min
+
+L's first iteration left a fifth fewer violations, but most of them are
+still end-of-line keep-outs and shorts on M2 (12,839 and 4,857), so the
+hub's north-east corner was not their main source. Where they lie must be
+read from the router's markers, which it writes only at the end.
+
 The two tiles at the hub's north-east corner went from 1,337 and 1,320 to 174
 and 302, and the largest left is 151 at the west end of the spine's north
 edge. M6 still holds most of it (670), then M2 (218) and M4 (205). The top
@@ -139,9 +172,10 @@ and figures (SIGNOFF OPEN, setup -37.3 ps, hold -3.3 ps).
 Not done, and still open
 ------------------------
 
-- No top database is routed in detail. L's global-route stage with repair
-  and then its detailed route come next. The ECO, GDS, views, top sign-off,
-  flat timing and the own checks on routed data all wait for it.
+- No top database is routed in detail. L's detailed route comes next, with
+  a marker report at each iteration so that the M2 violations can be
+  located. The ECO, GDS, views, top sign-off, flat timing and the own checks
+  on routed data all wait for it.
 - Where J's detailed-route violations lie was not read, so it is not known
   how many belong to the hub's north-east corner that L relieved.
 - The top registers' spread (about 160 ps) and the insertion limit are
