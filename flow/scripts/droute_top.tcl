@@ -11,8 +11,10 @@ set_thread_count 12
 
 # The guides are the global route's, saved in the database. The route stops
 # after 32 iterations and keeps its markers, which the report counts.
+# Markers are also written every second iteration, because the top's route
+# has run for hours with thousands of violations whose places were unknown.
 set_routing_layers -signal $route_layers -clock $clock_route_layers
-detailed_route -output_drc $out_dir/reports/5_2_route_drc.rpt -droute_end_iter 32 -verbose 1 -or_seed 1
+detailed_route -output_drc $out_dir/reports/5_2_route_drc.rpt -drc_report_iter_step 2 -droute_end_iter 32 -verbose 1 -or_seed 1
 source $::env(FLOW_DIR)/scripts/htree_wires.tcl
 save_stage 5_2_route
 
