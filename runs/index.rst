@@ -244,12 +244,12 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 152,098 (62%, with banks)
    * - `top_r9_route <top_r9_route.rst>`_ L
      - pbm_top
-     - 5_1_groute with setup and hold repair; a detailed route from the unrepaired global route (scratch), one iteration read
+     - 5_1_groute with setup and hold repair; a detailed route from the unrepaired global route (scratch), stopped after three iterations
      - -20.3 (placement), -26.3 (tree), -146.8 (global route), -15.4 (after repair and the incremental route)
      - -2.53 (placement), -19.4 (global route), -0.03 (after repair and the incremental route)
      - -0.2 (placement), +0.1 (tree), -36.2 (global route), +2.8 (after repair and the incremental route)
      - 1,111 (global route, 8 iterations)
-     - 55,158 router violations after iteration 0
+     - 21,345 router violations after iteration 2 (J 36,552)
      - 151,977 (62%, with banks)
 
 The function checks (bench, coverage and mutants at both levels) are in

@@ -137,16 +137,19 @@ database, from the same scripts and inputs, was put in its place, so that
 the build folder holds L through the global-route stage.
 
 A detailed route of L was started in the scratch folder, on the global route
-before repair, to compare its first iterations with J's::
+before repair, to compare its first iterations with J's, and stopped after
+the third::
 
-    iteration          0
-    J (repaired)   68,848 violations, 22 min
-    L (unrepaired) 55,158 violations, 19 min
+    iteration           0        1        2
+    J (repaired)   68,848   36,259   36,552
+    L (unrepaired) 55,158   21,688   21,345
 
-L's first iteration left a fifth fewer violations, but most of them are
-still end-of-line keep-outs and shorts on M2 (12,839 and 4,857), so the
-hub's north-east corner was not their main source. Where they lie must be
-read from the router's markers, which it writes only at the end.
+L left a fifth fewer violations after the first iteration and two fifths
+fewer after the next two. Most are still end-of-line keep-outs and shorts on
+M2 to M4 (after the third iteration 4,068, 1,771 and 3,280 keep-outs, 1,298,
+1,043 and 1,089 shorts), so the hub's north-east corner was only part of
+their source. Where they lie must be read from the router's markers, which
+the top's route script now writes every second iteration.
 
 The two tiles at the hub's north-east corner went from 1,337 and 1,320 to 174
 and 302, and the largest left is 151 at the west end of the spine's north
