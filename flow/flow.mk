@@ -160,13 +160,12 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash $(TOP)/5_1_groute.odb
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_1_groute.odb $(OPENROAD) $(FLOW_DIR)/scripts/droute_top.tcl,$(TOP)/logs/5_2_route.log)
 
 # The last violations are repaired on the routed database.
-$(eval $(call stamp,$(TOP)/5_3_eco,$(TOP)/5_2_route.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/5_3_eco,$(TOP)/5_2_route.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_top.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash $(TOP)/5_2_route.odb
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views SPEF_OUT=$(TOP)/5_3_eco_before.spef DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_2_route.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(TOP)/logs/5_3_extract.log)
-	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_2_route.odb ECO_STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl,$(TOP)/logs/5_3_eco.log)
+	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_2_route.odb ECO_STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco_top.tcl,$(TOP)/logs/5_3_eco.log)
 
-# The top, like the bank, keeps one ECO pass, since each pass routes the whole
-# design again.
+# The top keeps one ECO pass, with a route bounded in iterations.
 $(eval $(call stamp,$(TOP)/6_final,$(TOP)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/sdc/pbm_top.sdc $(BANK)/6_final.gds,))
 $(TOP)/6_final.gds: $(TOP)/6_final.hash $(TOP)/5_3_eco.odb
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(TOP)/logs/6_final.log)

@@ -10,11 +10,16 @@ file mkdir [file dirname $report]
 set_thread_count 12
 
 # The guides are the global route's, saved in the database. The route stops
-# after 32 iterations and keeps its markers, which the report counts.
+# after 12 iterations and keeps its markers, which the report counts. On
+# placement J the route still held 4,679 violations after eleven iterations
+# and nearly three hours, with later iterations falling by about a tenth each
+# and running on few threads (a few dense windows), so 32 iterations would
+# have taken about five hours. Twelve iterations bound the top's route to
+# about three hours; the markers left are the ECO's and the report's.
 # Markers are also written every second iteration, because the top's route
 # has run for hours with thousands of violations whose places were unknown.
 set_routing_layers -signal $route_layers -clock $clock_route_layers
-detailed_route -output_drc $out_dir/reports/5_2_route_drc.rpt -drc_report_iter_step 2 -droute_end_iter 32 -verbose 1 -or_seed 1
+detailed_route -output_drc $out_dir/reports/5_2_route_drc.rpt -drc_report_iter_step 2 -droute_end_iter 12 -verbose 1 -or_seed 1
 source $::env(FLOW_DIR)/scripts/htree_wires.tcl
 save_stage 5_2_route
 
