@@ -251,6 +251,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 1,111 (global route, 8 iterations)
      - 21,345 router violations after iteration 2 (J 36,552)
      - 151,977 (62%, with banks)
+   * - `top_r10_route <top_r10_route.rst>`_ L
+     - pbm_top
+     - 5_2_route (detailed route); the ECO's repairs ran, its incremental route had not ended
+     - -151.9 (extracted route, before the ECO), -129.9 (the ECO's setup repair); flat -448.8 (scan_out in func), -296.2 (hub to bank 6)
+     - -47.98 (extracted route, before the ECO), -0.64 (the ECO's setup repair); flat -103.9
+     - -19.7 (extracted route, FF), +10.0 (the ECO's hold repair); flat -31.7
+     - 1,111 (global route)
+     - 506 router violations after iteration 12, 438 of them in a 10 x 20 um strip
+     - 151,977 (62%, with banks)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
