@@ -24,8 +24,9 @@ Where the markers are
 
 The route now writes its markers every second iteration, so they were read
 while it ran. After iteration 1 the 21,287 markers already lay mostly in the
-hub (x 200 to 320 um, y 120 to 240 um), and 87% of the net names in them
-belonged to the queue manager's sub-list storage (``u_qm/u_lists``). From
+hub (x 200 to 320 um, y 120 to 240 um). Half of the net names in them
+(20,333 of 40,890) were the queue manager's, and 18,613 of those belonged to
+its sub-list storage (``u_qm/u_lists``). From
 iteration 5 on, nearly all of them were in one strip at the hub's east edge.
 The 506 left at the end, in 10 um bins::
 
@@ -45,7 +46,7 @@ global-route database gave the cause::
     SDFHx1     218   tail pointer registers
     AO22, AO32, AO221 and others   the tail read multiplexers
 
-The 20 um bins of the hub's centre run at 47 to 70% utilization with 20 to
+The 20 um bins of the hub's centre run at 46 to 70% utilization with 15 to
 25 pins per um2. This strip is at 74%, and 332 of its 1,018 cells are clock
 gates and clock buffers. The tree builder moves every clock gate to the
 centre of the registers that it drives. The eleven tail registers of each
@@ -71,8 +72,15 @@ is in the flow:
 - ``-balance_levels`` on the tree call. Its registers came out at 534.2 to
   701.9 ps in the second balancing round, exactly as without the option.
 
-The next trial is in the placement: the tail registers of one sub-list kept
-together, so that the clock gates' centres spread over the storage.
+The next trial is in the placement (M, a scratch copy of the placement
+script, not yet in the flow). After global placement it gathers the eleven
+tail registers of each sub-list into one slot of a 16 x 10 grid over the
+middle 90% of the tail storage, with slots of 2.74 x 4.46 um taken in the
+order of the groups' own centres, before the first legalization. At the
+start of the placement's setup repair, M stood at -923.5 ps and
+-648.8 ns on 1,992 endpoints, against L's -923.5 ps and -647.7 ns on 1,943,
+so the regrouping costs little at placement. Whether it spreads the clock
+gates, and what the router then makes of the hub, was not measured.
 
 ECO
 ---
