@@ -79,8 +79,13 @@ middle 90% of the tail storage, with slots of 2.74 x 4.46 um taken in the
 order of the groups' own centres, before the first legalization. At the
 start of the placement's setup repair, M stood at -923.5 ps and
 -648.8 ns on 1,992 endpoints, against L's -923.5 ps and -647.7 ns on 1,943,
-so the regrouping costs little at placement. Whether it spreads the clock
-gates, and what the router then makes of the hub, was not measured.
+so the regrouping costs little at placement. After its repair M ended at
+-20.2 ps, -2.46 ns and hold -0.2 ps (L -20.3 ps, -2.53 ns, -0.2 ps). The
+centres of the 160 tail groups, where the tree builder will put their
+gates, then spread out. The densest 10 um bin holds 12 of them, against
+51 on L, and each group is about 0.3 x 2.7 um instead of 37.3 x 21.8 um.
+M's tree stage, global route and detailed route were not run before this
+record, so what the router makes of the hub is not known yet.
 
 ECO
 ---
