@@ -84,8 +84,18 @@ so the regrouping costs little at placement. After its repair M ended at
 centres of the 160 tail groups, where the tree builder will put their
 gates, then spread out. The densest 10 um bin holds 12 of them, against
 51 on L, and each group is about 0.3 x 2.7 um instead of 37.3 x 21.8 um.
-M's tree stage, global route and detailed route were not run before this
-record, so what the router makes of the hub is not known yet.
+M's tree stage (scratch, twelve threads) thinned the strip at the hub's
+east edge::
+
+    strip x 290-300, y 200-230     L            M
+    cells                          1,011        850
+    cell area (um2 of 300)         220.4        173.4
+    tail clock gates               106          26
+    BUFx12f                        225          98
+    top registers (ps, SS)         532.2-695.6  532.0-679.0
+
+M's global and detailed routes were not run before this record, so what the
+router makes of the hub is not known yet.
 
 ECO
 ---
