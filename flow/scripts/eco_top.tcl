@@ -63,11 +63,11 @@ tee -append -file $report [list puts "eco: [dict size $touched] nets rerouted"]
 # and in the hub's congestion it ran over half an hour for the 11,001 nets of
 # L's ECO. It gets the eight of the top's first route.
 global_route -end_incremental -allow_congestion -congestion_iterations 8 \
-  -congestion_report_file $out_dir/reports/${stage}_congestion.rpt
+  -congestion_report_file $out_dir/reports/${stage}_congestion.rpt -verbose
 
 # With routed and FIXED nets in the database, the router's first iterations
 # route only the nets without wires, and the rest work on the markers that the
-# detailed route left. On placement L the top's route left about 600 in one
+# detailed route left. On placement L the top's route left 506 in one
 # dense strip at the hub's east edge, where later iterations took three to
 # five minutes each and removed about a tenth, so the pass is bounded to eight
 # iterations. The bank's reroute of the nets at stuck markers is not done,
