@@ -484,5 +484,6 @@ Scan
 ``scan_en`` high shifts four chains at up to 100 MHz on ``core_clk``. Chain k
 runs from ``scan_in[k]`` through a quarter of the top's registers, then through
 banks 2k and 2k + 1, to ``scan_out[k]``. Ring-domain registers and reset
-synchronizers are not on any chain. In functional mode ``scan_en`` is low and
-``scan_in`` is ignored.
+synchronizers are not on any chain. In functional mode ``scan_en`` is low,
+``scan_in`` is ignored, and ``scan_out`` follows the last register of its chain
+and must not be sampled.

@@ -44,16 +44,25 @@ name = ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Scan, in both modes
+# Scan inputs, in both modes
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 input_ns = [0.020, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# scan_out has a setup budget in shift only, where the tester samples it
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# In func nothing samples scan_out, so it has a load and no budget
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

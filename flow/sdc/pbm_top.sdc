@@ -73,6 +73,11 @@ set_input_delay {*}$core_ref -max 300 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_ref -min 20 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_ref -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_ref -min 0 [get_ports {scan_out[*]}]
+if {$mode eq "func" && ![info exists ::pbm_flow]} {
+  # In func, scan_out follows the last register of its chain and nothing
+  # outside samples it, so only its hold check is kept. Shift times its setup.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # control ring, south edge
 set_input_delay {*}$ring_ref -max 4000 [get_ports {ring_in_data[*] ring_in_valid}]
