@@ -14,8 +14,8 @@ set_thread_count 12
 # placement J the route still held 4,679 violations after eleven iterations
 # and nearly three hours, with later iterations falling by about a tenth each
 # and running on few threads (a few dense windows), so 32 iterations would
-# have taken about five hours. Twelve iterations bound the top's route to
-# about three hours; the markers left are the ECO's and the report's.
+# have taken about five hours. On placement L, 13 iterations (0 to 12) took
+# 1 h 53 min. The markers left go to the ECO and the report.
 # Markers are also written every second iteration, because the top's route
 # has run for hours with thousands of violations whose places were unknown.
 set_routing_layers -signal $route_layers -clock $clock_route_layers
