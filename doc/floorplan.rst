@@ -621,6 +621,24 @@ the register tree's own. The tree builder balances the 324 gated nets only
 coarsely against the free branch, but we have not yet measured how much of
 the spread that accounts for.
 
+The tail pointers of the queue manager's 160 sub-lists (``tail_store``, eleven
+registers behind each ``u_tail_gate``) are placed by bit, so every sub-list's
+registers spread over the whole 44 x 44 um tail storage and all 160 group
+centres fall within a few um of each other. The tree builder moves each gate
+to its group's centre and puts the gated tree's buffers there too. On
+placement L, 106 of the gates and 225 ``BUFx12f`` buffers stood in a 10 x 30 um
+strip at the hub's east edge, and the detailed route left 438 of its 506
+violations in that strip (run ``top_r10_route``). The tree stage therefore
+places the tail gates in a 16 x 10 grid of slots over the middle 90% of the
+storage, holds them there while the tree is built, and gives them no tree of
+their own. Each gate is an ``ICGx3``, which drives its eleven registers with
+the pin slew under the limit. On placement L this left 731 cells in the strip
+against 1,011, and the global route's overflow fell from 1,111 to 707 (run
+``top_r11_eco``, a scratch tree and global route). Gathering each sub-list's registers instead
+(placement M) did spread the centres, but it scattered the eleven write and
+read bit nets over the storage and the global route's overflow rose from
+1,111 to 2,730 (run ``top_r11_eco``).
+
 The bank's insertion is 250 ps at SS and 150 ps at FF for now, set at the top
 of ``flow/scripts/cts_top.tcl``. The budget views time a bank at its clock pin,
 so the stage reads copies of them shifted by that delay (setup earlier, hold

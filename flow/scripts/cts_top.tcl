@@ -82,14 +82,70 @@ foreach inst $htree_insts {
 set_dont_touch [lmap inst $htree_insts { $inst getName }]
 set_dont_touch [lmap net $htree_nets_all { $net getName }]
 
+# tail clock gates
+# Each sub-list's eleven tail registers lie spread over the whole tail storage,
+# so the centres of all 160 groups coincide. The builder puts every gate and
+# its tree buffers at that centre, where 106 gates and 225 BUFx12f once
+# filled a strip that the detailed route could not clear. The gates stand
+# instead in a grid of slots over the storage, held there while the tree is
+# built, and each drives its eleven registers without a tree. ICGx3 keeps
+# the clock slew at their pins under the limit.
+set tail_gates {}
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {![string match {u_qm/u_lists/*u_tail_gate/u_cell} [$inst getName]]} {
+    continue
+  }
+  lappend tail_gates [list [$inst getName] $inst]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+}
+if {[llength $tail_gates] == 0} {
+  error "cts: no tail clock gates in u_qm/u_lists"
+}
+set tail_gates [lmap pair [lsort -index 0 $tail_gates] { lindex $pair 1 }]
+
+# slots over the middle 90% of the storage
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set count [llength $xs]
+set low_x [lindex $xs [expr {$count / 20}]]
+set high_x [lindex $xs [expr {$count - 1 - $count / 20}]]
+set low_y [lindex $ys [expr {$count / 20}]]
+set high_y [lindex $ys [expr {$count - 1 - $count / 20}]]
+set columns 16
+set rows [expr {([llength $tail_gates] + $columns - 1) / $columns}]
+set slot_width [expr {($high_x - $low_x) / $columns}]
+set slot_height [expr {($high_y - $low_y) / $rows}]
+set index 0
+foreach inst $tail_gates {
+  set x [expr {$low_x + ($index % $columns) * $slot_width + $slot_width / 2}]
+  set y [expr {$low_y + ($index / $columns) * $slot_height + $slot_height / 2}]
+  $inst setLocation $x $y
+  $inst swapMaster [$db findMaster [string map {ICGx1_ ICGx3_} [[$inst getMaster] getName]]]
+  incr index
+}
+detailed_placement
+foreach inst $tail_gates {
+  $inst setPlacementStatus FIRM
+}
+puts [format "cts: %d tail gates in %d x %d slots of %.2f x %.2f um" [llength $tail_gates] $columns $rows \
+  [expr {$slot_width / double($dbu)}] [expr {$slot_height / double($dbu)}]]
+
 # register tree
-# The ninth branch and every gated net are listed, because the builder makes
-# a tree only for listed nets and would rebuffer the H-tree without the list.
-# ring_clk gets an ordinary tree of its own.
+# The ninth branch and the other gated nets are listed, because the builder
+# makes a tree only for listed nets and would rebuffer the H-tree without the
+# list. ring_clk gets an ordinary tree of its own.
 set gated {}
 foreach iterm [$top_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_tail_gate* [$inst getName]]} {
     set gclk [[$inst findITerm GCLK] getNet]
     if {$gclk ne "NULL"} {
       lappend gated [$gclk getName]
@@ -100,6 +156,9 @@ set ring_net [[$block findBTerm ring_clk] getNet]
 puts "cts: [llength [$top_net getITerms]] loads on the top branch, [llength $gated] gated nets"
 clock_tree_synthesis -clk_nets [join [concat [list [$top_net getName] [$ring_net getName]] $gated]] \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable
+foreach inst $tail_gates {
+  $inst setPlacementStatus PLACED
+}
 
 proc register_clock_pins {} {
   set pins {}
