@@ -21,7 +21,9 @@ set_voltage_domain -power VDD -ground VSS
 # M2 and M8 run the same way, so the rails reach the mesh through M5 straps
 # like the bank's own. Stacks through V6 need a 0.078 um cut pitch and V8 a
 # 0.114 um one, or the default arrays break the deck's spacing, so every stack
-# takes the larger.
+# takes the larger. A stack under a 1.6 um M8 strap gets M6 pads as long as
+# the strap is wide, past the deck's 0.64 um maximum M6 width, so the stacks
+# down to M5 keep five rows of cuts (pads of 0.51 um).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -30,12 +32,12 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # banks: the M8 straps drop onto their M5 supply pins
 define_pdn_grid -name bank -macro -cells pbm_bank -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 
 # The H-tree's M6 and M7 reservation would stop the stacks that cross it, and
 # pdngen then finds the spine's centre unfed (PDN-0179). We lift it for pdngen
