@@ -542,19 +542,21 @@ The tree's nets are special nets with their shapes drawn by
 chose drawn wires because the routers leave special nets alone. OpenROAD 26Q2
 has no layer range for a single net, only ``set_routing_layers -clock`` for
 every clock net above the leaves, and its detailed router reroutes wires of
-type FIXED. Each wire is double width (0.064 um) on its own track, with a free
-track on either side. The supply stacks of the M8 straps occupy part of the
-2 um reservation, so a line may leave it by up to 3 um. After the tree is drawn
-the reservation is replaced by obstructions one wire width wider than each
-wire on each side, so signal wires keep at least double spacing from it. The
-script stops if any of its shapes touches another net of the tree or a supply
-shape.
+type FIXED. Each wire is triple width (0.096 um) on its own track, with a free
+track on either side. The deck forbids an M6 or M7 width that is an even
+multiple of the minimum, and the double width (0.064 um) of the first routed
+top broke that rule 91 times (run ``top_r11_eco``). The supply stacks of the M8
+straps occupy part of the 2 um reservation, so a line may leave it by up to 3
+um. After the tree is drawn the reservation is replaced by obstructions one
+wire width wider than each wire on each side, so signal wires keep at least
+double spacing from it. The script stops if any of its shapes touches another
+net of the tree or a supply shape.
 
 The drawn nets are timed with their own RC trees, written as SPEF from the
 shapes with the kit's M6 and M7 values per um. The resistance is the minimum
-width's, not half of it, because the kit's extraction rules know only the
-minimum width of M6 and M7, so the extractor reads a double-width wire at the
-minimum width's resistance. The estimator skips special nets, and
+width's, not a third of it, because the kit's extraction rules know only the
+minimum width of M6 and M7, so the extractor reads a wide wire at the minimum
+width's resistance. The estimator skips special nets, and
 ``read_spef`` drops every estimated net, so the tree stage and the global
 route write the estimate out for each corner, add the tree's nets to it and
 read the whole back (``flow/scripts/htree_parasitics.tcl``). Before this, the
@@ -563,11 +565,18 @@ tree stage had timed the top with no wires but the tree's (run
 
 After the detailed route, ``flow/scripts/htree_wires.tcl`` turns each tree
 net into ordinary FIXED wiring with the same shapes and a non-default rule
-that keeps the 0.064 um width, so that extraction and sign-off see the tree.
+that keeps the 0.096 um width, so that extraction and sign-off see the tree.
 It first checks that every net's shapes form one tree from its driver to all
-of its pins, and stops otherwise. The via stacks are not checked against the
-kit's minimum-area rules, and the tree has not yet been through detailed
-routing or DRC.
+of its pins, and stops otherwise. The rule names every routing layer, the
+lower ones at their default width, because a net's rule covers all of its
+wiring and a DEF reader rejects a rule without a layer that the net uses.
+Sign-off's routing check stopped on exactly that on the first routed top.
+
+The via stacks are not checked against the kit's minimum-area rules by the
+script. Sign-off's DRC on the first routed top found the width rule above
+broken on the tree's wires and 65 markers of V1.M2.EN.2 (M2's enclosure of V1)
+at the tree's buffers, where the drawn stacks meet the M1 pins (run
+``top_r11_eco``). The stacks are not fixed yet.
 
 Matching
 ~~~~~~~~
@@ -624,20 +633,20 @@ the spread that accounts for.
 The tail pointers of the queue manager's 160 sub-lists (``tail_store``, eleven
 registers behind each ``u_tail_gate``) are placed by bit, so every sub-list's
 registers spread over the whole 44 x 44 um tail storage and all 160 group
-centres fall within a few um of each other. The tree builder moves each gate
-to its group's centre and puts the gated tree's buffers there too. On
-placement L, 106 of the gates and 225 ``BUFx12f`` buffers stood in a 10 x 30 um
-strip at the hub's east edge, and the detailed route left 438 of its 506
-violations in that strip (run ``top_r10_route``). The tree stage therefore
-places the tail gates in a 16 x 10 grid of slots over the middle 90% of the
-storage, holds them there while the tree is built, and gives them no tree of
-their own. Each gate is an ``ICGx3``, which drives its eleven registers with
-the pin slew under the limit. On placement L this left 731 cells in the strip
-against 1,011, and the global route's overflow fell from 1,111 to 707 (run
-``top_r11_eco``, a scratch tree and global route). Gathering each sub-list's registers instead
-(placement M) did spread the centres, but it scattered the eleven write and
-read bit nets over the storage and the global route's overflow rose from
-1,111 to 2,730 (run ``top_r11_eco``).
+centres fall within a few um of each other. The tree builder moves each gate to
+its group's centre and puts the gated tree's buffers there too. On placement L,
+106 of the gates and 225 ``BUFx12f`` buffers stood in a 10 x 30 um strip at the
+hub's east edge, and the detailed route left 438 of its 506 violations in that
+strip (run ``top_r10_route``). The tree stage therefore places the tail gates
+in a 16 x 10 grid of slots over the middle 90% of the storage, holds them there
+while the tree is built, and gives them no tree of their own. Each gate is an
+``ICGx3``, which drives its eleven registers with the pin slew under the limit.
+On placement L this left 731 cells in the strip against 1,011, and the global
+route's overflow fell from 1,111 to 707 (run ``top_r11_eco``, a scratch tree
+and global route). Gathering each sub-list's registers instead (placement M)
+did spread the centres, but it scattered the eleven write and read bit nets
+over the storage and the global route's overflow rose from 1,111 to 2,730 (run
+``top_r11_eco``).
 
 The bank's insertion is 250 ps at SS and 150 ps at FF for now, set at the top
 of ``flow/scripts/cts_top.tcl``. The budget views time a bank at its clock pin,

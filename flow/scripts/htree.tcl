@@ -1,7 +1,7 @@
 # H-tree of core_clk on M6 and M7, sourced by cts_top.tcl
 
 # cells and wires
-set wire_width 0.064
+set wire_width 0.096
 set htree_master BUFx12f_ASAP7_75t_L
 set htree_root_master BUFx24_ASAP7_75t_L
 set htree_pad_master BUFx4f_ASAP7_75t_L
