@@ -164,6 +164,18 @@ dict for {layer width} $widths {
   $rule setSpacing [$tech_layer getSpacing $width]
 }
 
+# The rule must also name the via stacks' lower layers at their default width.
+# A net's rule covers all of its wiring, and a DEF reader rejects a rule that
+# lacks a layer the net uses, as sign-off's routing check did on M1 to M5.
+foreach tech_layer [$tech getLayers] {
+  if {[$tech_layer getType] ne "ROUTING" || [$wire_rule getLayerRule $tech_layer] ne "NULL"} {
+    continue
+  }
+  set rule [odb::dbTechLayerRule_create $wire_rule $tech_layer]
+  $rule setWidth [$tech_layer getWidth]
+  $rule setSpacing [$tech_layer getSpacing]
+}
+
 # encoding
 # A new path starts at every branch and wherever the layer's rule changes. A
 # junction on a via is taken on the via's exit layer, which is the layer the
