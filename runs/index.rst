@@ -260,6 +260,33 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 1,111 (global route)
      - 506 router violations after iteration 12, 438 of them in a 10 x 20 um strip
      - 151,977 (62%, with banks)
+   * - `top_r11_eco <top_r11_eco.rst>`_ L
+     - pbm_top
+     - sign-off run on the detailed route before the ECO (scratch finish); the ECO's incremental route did not end
+     - -151.9 (sign-off, SS)
+     - -48.11 (sign-off, SS)
+     - -18.9 (sign-off, FF)
+     - 1,111
+     - 98 shorts; DRC 11 of 14 rule groups (743 grid stack pads, 91 H-tree widths)
+     - 151,977 (62%, with banks)
+   * - `top_r11_eco <top_r11_eco.rst>`_ L3
+     - pbm_top
+     - 5_1_groute (scratch): tail gates in a grid, no tree of their own
+     - -27.0 (tree), -104.2 (global route, before repair)
+     - -0.10 (tree)
+     - 0.0 (tree)
+     - 707 (L 1,111)
+     - not run
+     - 151,796 (62%, with banks)
+   * - `top_r11_eco <top_r11_eco.rst>`_ M
+     - pbm_top
+     - 5_1_groute (scratch): tail registers gathered by sub-list
+     - -137.8 (global route, before repair)
+     - not read
+     - not read
+     - 2,730
+     - not run
+     - 151,891 (62%, with banks)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.

@@ -104,10 +104,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank0/scan_in" = 0, "u_bank2/scan_in" = 0, "u_bank4/scan_in" = 0, "u_bank6/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan chains are stitched by the flow after synthesis"
+reason = "the top's scan chains are stitched by the flow after synthesis, which moves the scan_in pin of each chain's first bank from the port to its lockup latch; with scan_en low the banks ignore scan_in"
 
 [[allow]]
 what = "latch"
