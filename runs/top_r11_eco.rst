@@ -122,7 +122,17 @@ the flow's own run would meet as well:
 - rtl: in_tready, 627 registers (for example u_egress.merge_host and
   u_qm.u_choice.free_cells) and 99 bank inputs differ from the RTL, while
   equiv proves the final netlist equal to the synthesized one and gatesim
-  passes on both. The cause is not found yet.
+  passes on both. The check's list of points shows 782 registers found only
+  in the RTL and 721 only in the netlist, nearly all of them bits of unpacked
+  arrays. For example, ``free_cells [BANKS]`` (eight 9-bit counters) is
+  ``free_cells[b][0..8]`` in the RTL, but synthesis mapped it as a memory
+  whose words it had merged, and the netlist's registers are
+  ``free_cells[0][0..35]`` and ``free_cells[1][0..26]``. The same holds for
+  ``single`` and ``chase [QUEUES][SUBLISTS]`` in the sub-lists and
+  ``credit_count`` in the scheduler. Registers that the check cannot pair
+  leave the logic behind them unproved, and the random runs then tell the
+  two apart. Synthesis should map such arrays to registers word by word
+  before its memory passes; that change is not made yet.
 - clocks: the egress output registers at the east edge see the clock 69.7 ps
   after the mean at SS, and the lockup latches' clock pins have 101.3 ps of
   slew at TT. The flat check (run ``top_r10_route``) had shown the same late
