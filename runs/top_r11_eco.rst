@@ -131,8 +131,12 @@ the flow's own run would meet as well:
   ``single`` and ``chase [QUEUES][SUBLISTS]`` in the sub-lists and
   ``credit_count`` in the scheduler. Registers that the check cannot pair
   leave the logic behind them unproved, and the random runs then tell the
-  two apart. Synthesis should map such arrays to registers word by word
-  before its memory passes; that change is not made yet.
+  two apart. Synthesis now maps register arrays to registers word by word
+  before its memory passes. A scratch synthesis of the top with that change
+  (10,467 registers, as before) was floorplanned and given to ``signoff run
+  --only rtl``, which passed all six items in 138 s, with 20 constant bits of
+  ``u_admit.partial_sum`` left unpaired. The bank's synthesis with the change
+  keeps its 3,477 registers (14,759 cells against 14,753).
 - clocks: the egress output registers at the east edge see the clock 69.7 ps
   after the mean at SS, and the lockup latches' clock pins have 101.3 ps of
   slew at TT. The flat check (run ``top_r10_route``) had shown the same late

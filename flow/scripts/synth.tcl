@@ -30,8 +30,15 @@ hierarchy -check -top $design
 chformal -remove
 delete t:\$print
 
-# Synchronizer flops stay plain and off the scan chains, so we tag them before flattening.
 yosys proc
+
+# Register arrays are mapped word by word before the memory passes. Merged
+# words renamed 782 of the top's registers (free_cells[0][0..35] for eight
+# 9-bit counters), and sign-off's RTL comparison could not pair them.
+memory_collect
+memory_map
+
+# Synchronizer flops stay plain and off the scan chains, so we tag them before flattening.
 setattr -set pbm_plain 1 {pbm_sync*/t:$*dff*} {pbm_reset_sync*/t:$*dff*}
 
 # coarse and generic
