@@ -64,7 +64,7 @@ $(eval $(call stamp,$(BANK)/3_2_groute_estimate,$(BANK)/3_place.hash $(COMMON) $
 $(BANK)/3_2_groute_estimate.odb: $(BANK)/3_2_groute_estimate.hash $(BANK)/3_place.odb
 	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb timeout $(GROUTE_LIMIT) $(OPENROAD) $(FLOW_DIR)/scripts/groute_estimate.tcl,$(BANK)/logs/3_2_groute_estimate.log)
 
-$(eval $(call stamp,$(BANK)/abstract,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/scripts/abstract.tcl,))
+$(eval $(call stamp,$(BANK)/abstract,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/outline_obs.tcl,))
 $(BANK)/pbm_bank.lef: $(BANK)/abstract.hash $(BANK)/3_place.odb
 	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl,$(BANK)/logs/abstract.log)
 
@@ -94,7 +94,7 @@ $(BANK)/6_final.gds: $(BANK)/6_final.hash $(BANK)/5_3_eco.odb
 	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(BANK)/logs/6_final.log)
 	$(call run,$(PYTHON_EXE) $(FLOW_DIR)/scripts/stream.py pbm_bank $(BANK)/6_final.def $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram.*',$(BANK)/logs/6_stream.log)
 
-$(eval $(call stamp,$(BANK)/views/views,$(BANK)/6_final.hash $(COMMON) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,))
+$(eval $(call stamp,$(BANK)/views/views,$(BANK)/6_final.hash $(COMMON) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/outline_obs.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,))
 $(BANK)/views/pbm_bank.lef: $(BANK)/views/views.hash $(BANK)/6_final.gds
 	$(call run,CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_ss.log)
 	$(call run,CORNERS=typical DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_tt.log)
@@ -125,7 +125,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 # The top reads the bank's placed database as it stands, so its views follow
 # that file's content and never start a bank stage.
 BANK_VIEWS := $(TOP)/bank_views
-$(eval $(call stamp,$(BANK_VIEWS)/abstract,$(BANK)/3_place.odb $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc $(FLOW_DIR)/scripts/abstract.tcl,))
+$(eval $(call stamp,$(BANK_VIEWS)/abstract,$(BANK)/3_place.odb $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/outline_obs.tcl,))
 $(BANK_VIEWS)/pbm_bank.lef: $(BANK_VIEWS)/abstract.hash
 	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK_VIEWS) IN_ODB=$(BANK)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl,$(BANK_VIEWS)/logs/abstract.log)
 

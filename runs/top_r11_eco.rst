@@ -112,7 +112,10 @@ the flow's own run would meet as well:
 - macros: the top is floorplanned with the bank's abstract written from its
   placed database, and sign-off compares it with the view LEF of the routed
   bank. The obstructions differ (the routed bank's shapes reach 0.139 um from
-  its south edge, the placed bank's 1.071 um). Not fixed yet.
+  its south edge, the placed bank's 1.071 um). Both files now have every
+  obstruction over the bank's whole outline. Written that way from the placed
+  bank's database and from the routed bank's view, the two LEFs are
+  identical.
 - equiv: the flow's scan stitching moves the scan_in pin of banks 0, 2, 4
   and 6 from the port to the lockup latch. The configuration's [[inserted]]
   entry now holds those four pins at 0 with scan_en, since the banks ignore

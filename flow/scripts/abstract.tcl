@@ -3,8 +3,10 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 load_stage $::env(IN_ODB)
 set block [ord::get_db_block]
 
-# The top routes M6 and M7 over the bank, so the abstract blocks only what the bank uses.
+# The top routes M6 and M7 over the bank, so the abstract blocks only the layers that the bank uses.
 write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+source $::env(FLOW_DIR)/scripts/outline_obs.tcl
+cover_outline $out_dir/$design.lef
 
 # budget views
 # Until the bank has a timing model of its own, the top times its paths to the

@@ -39,6 +39,10 @@ close $insertion
 # The abstract, netlist, parasitics and constraints are written once, with the slow corner.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  if {$design eq "pbm_bank"} {
+    source $::env(FLOW_DIR)/scripts/outline_obs.tcl
+    cover_outline $view_dir/$design.lef
+  }
   file copy -force $out_dir/6_final.v $view_dir/$design.v
   file copy -force $out_dir/6_final.spef $view_dir/$design.spef
   write_sdc -no_timestamp $view_dir/$design.sdc
