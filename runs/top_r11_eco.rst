@@ -87,10 +87,15 @@ SIGNOFF FAIL, with 16 checks passed::
     OPEN  levels       the bank's run is OPEN
     ERROR record       runs/signoff.csv has no row for pbm_top
 
-Some of these belong to the missing ECO: fill (the n-well taps), the last
-global_connect (the supply pins of the tree stage's cells, and with them IR),
-and the slew repair. The rest are faults of the flow or of the design that
-the flow's own run would meet as well:
+Some of these belong to the missing ECO: fill (the n-well taps) and the slew
+repair. The rest are faults of the flow or of the design that the flow's own
+run would meet as well:
+
+- grid and ir: the 52 cells of the H-tree and its balance pads had no supply
+  net. global_connect skips dont_touch cells, and the tree stage marks them
+  dont_touch as soon as it builds them. On the routed database, global_connect
+  left exactly those 52 VDD pins open, and none once dont_touch was cleared.
+  The tree stage now connects the supplies before it marks the cells.
 
 - DRC M6.W.2 (743 markers): the power grid's M5 to M8 stacks put 0.054 x
   1.54 um pads on M6, and the deck's maximum M6 width is 0.64 um. With five

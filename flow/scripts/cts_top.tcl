@@ -79,6 +79,8 @@ set htree_nets_all [concat [list $core_net] $htree_nets]
 foreach inst $htree_insts {
   $inst setPlacementStatus FIRM
 }
+# global_connect skips dont_touch cells, so the tree's cells join the supplies first.
+global_connect
 set_dont_touch [lmap inst $htree_insts { $inst getName }]
 set_dont_touch [lmap net $htree_nets_all { $net getName }]
 
@@ -243,6 +245,7 @@ for {set round 1} {$round <= 3} {incr round} {
   refresh_parasitics placement
 }
 if {[llength $balance_pads]} {
+  global_connect
   set_dont_touch [lmap pad $balance_pads { $pad getName }]
 }
 
