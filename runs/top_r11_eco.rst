@@ -42,8 +42,14 @@ two slew misses on the whole top::
     global-route overflow      1,111      707
     WNS at global route        -146.8 ps  -104.2 ps
 
-L3 is now the flow's tree stage (``flow/scripts/cts_top.tcl``). Its detailed
-route has not been run.
+L3's global-route stage then ran its repairs and incremental route to the
+end (scratch, 1 h 43 min). It finished at setup -16.6 ps (TNS -27.4 ps) and
+hold -21.6 ps, against L's -15.4 ps and +2.8 ps. Its hold repair needed 763
+buffers against L's 438, because the tail registers now see the clock without
+a tree's two buffers, and the worst hold before repair was a scan input of a
+tail register (-46.2 ps). The -21.6 ps after the incremental route is a scan
+hop between two head registers. L3 is now the flow's tree stage
+(``flow/scripts/cts_top.tcl``). Its detailed route has not been run.
 
 The ECO's incremental route
 ---------------------------
