@@ -287,6 +287,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 2,730
      - not run
      - 151,891 (62%, with banks)
+   * - `bank_r7_route <bank_r7_route.rst>`_
+     - pbm_bank
+     - trial, not in the flow: 5_2_route; the ECO stopped in its detailed route (DRT-1231), no sign-off
+     - -15.4 (global route), -24.0 (extracted route before the ECO), +15.1 (the ECO's setup repair)
+     - -0.05 (global route), -0.19 (extracted route before the ECO)
+     - -5.8 (global route), -7.8 (extracted route before the ECO), +12.0 (the ECO's hold repair)
+     - 0 at global route
+     - 0 after detailed route; ECO route not finished
+     - 9,233 (55%, global route)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
