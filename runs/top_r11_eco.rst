@@ -59,10 +59,22 @@ repairs exactly: 1,018 slew buffers, setup from -151.9 to -129.9 ps, hold
 from -19.7 to +10.0 ps with 813 hold buffers, and 11,001 nets to reroute. The
 incremental global route then took those nets (7,466 after merging) into
 FastRoute's maze route, single-threaded, with every other net's detailed
-wires counted as obstructions. It was still there after more than two hours
-(``grt::FastRouteCore::mazeRouteMSMD`` under ``updateDirtyRoutes``). The same
-incremental route after the global-route stage's repairs, with no detailed
-wires in the database, took under a minute for 3,754 nets.
+wires counted as obstructions (``grt::FastRouteCore::mazeRouteMSMD`` under
+``updateDirtyRoutes``, seen in gdb). It had not ended after 3 h 19 min, and
+the stage was stopped at 14,522 s. A scratch copy of the stage with the
+layer adjustment at 0 for that route (the detailed wires already hold their
+tracks) was in the same maze route after 55 minutes and was stopped too. The
+same incremental route after the global-route stage's repairs, with no
+detailed wires in the database, took under a minute for 3,754 nets.
+
+So the top's ECO cannot reroute thousands of nets on its detailed route in
+this way. One way out is an ECO that keeps every footprint (threshold-voltage
+swaps) and needs no route at all. A first try of ``repair_timing -setup
+-sequence vt_swap`` on the extracted route crashed in its first move (signal
+11 in ``grt::GlobalRouter::addDirtyNet`` under ``dbInst::swapMaster``), with
+no global route loaded. The other is to repair slew in the global-route stage
+again, so that the detailed route starts with fewer misses for the ECO.
+Neither is in the flow yet.
 
 Sign-off on the routed top before its ECO
 -----------------------------------------
