@@ -33,8 +33,7 @@ then drove its eleven registers at up to 483 ps of slew (1,687 pins over the
 two slew misses on the whole top::
 
     tree stage                 L          L3
-    strip cells, um2           1,011      731
-                               220.4      148.4
+    strip cells (um2)          1,011 (220.4)   731 (148.4)
     tail gates in the strip    106        18
     BUFx12f in the strip       225        35
     top registers (ps, SS)     534.2 to 701.9   528.8 to 702.0
@@ -82,8 +81,7 @@ Sign-off on the routed top before its ECO
 Because the ECO had not finished, ``signoff run signoff/pbm_top.toml`` was run
 in a scratch checkout on the detailed route of L, finished there with
 ``flow/scripts/finish.tcl`` and streamed with ``flow/scripts/stream.py``. That
-database has no ECO, so it has no fill and no hold or slew repair, and the
-cells that the tree stage added are not yet tied to the supply nets. The run
+database has no ECO, so it has no fill and no hold or slew repair. The run
 was meant to find what the flow's own sign-off run will meet.
 
 The run took 77 minutes with four jobs (DRC alone 4,628 s). Its verdict was
@@ -174,3 +172,16 @@ run would meet as well:
   exceptions and constrained with that constraint. The scan hop from bank 2
   to bank 3 missed by 3.9 ps at TT in func, where the scan paths are timed at
   the functional period.
+
+Not run or not checked
+----------------------
+
+Each fix above was tried on one scratch stage only: the power grid stage for
+the stack pads, the tree stage for the wire width and the tail gates, the
+global-route stage for L3, a floorplanned netlist for the RTL comparison,
+and the routed database with its rule completed for the routing check. None
+of them has been through the flow's own detailed route, ECO or sign-off. The
+0.096 um tree wires have not been through DRC. The stacks' V1 enclosure,
+the late egress output registers, the lockup latches' clock slew and the
+scan hop in func are open. The top has no GDS, views or flat timing after an
+ECO, and runs/signoff.csv has no row for it.
