@@ -124,7 +124,11 @@ run would meet as well:
   342.8 to 356.6 ps at SS.
 - DRC V1.M2.EN.2 (65): at the H-tree's buffers, where its drawn stacks reach
   the M1 pins (22 around x = 220 um, y = 180 um, 12 at the north tap, 11 and
-  6 at the outer groups' pads). Not fixed yet.
+  6 at the outer groups' pads). The kit's VIA12 and VIA23 give M2 pads that
+  pass V1 by exactly 5 nm on each side in x, and the deck's end-cap test
+  (M2 within 5 nm of V1, opened by 2.5 nm) removes a strip that narrow, so a
+  stack with no M2 wire running on past the cut fails. The stacks need an M2
+  patch beyond the via. Not fixed yet.
 - The other 56 DRC markers and the 98 shorts lie in the strip at the hub's
   east edge.
 - routing: the H-tree nets carry the rule HTREE_WIRE, which named only M6 and
