@@ -287,6 +287,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 2,730
      - not run
      - 151,891 (62%, with banks)
+   * - `top_r11_eco <top_r11_eco.rst>`_ N
+     - pbm_top
+     - 3_place, the flow from synthesis with this run's fixes
+     - -19.8 (placement)
+     - -2.56 (placement)
+     - +0.1 (placement)
+     - not run
+     - not run
+     - 151,157 (62%, with banks)
    * - `bank_r7_route <bank_r7_route.rst>`_
      - pbm_bank
      - trial, not in the flow: 5_2_route; the ECO stopped in its detailed route (DRT-1231), no sign-off

@@ -177,6 +177,20 @@ run would meet as well:
   to bank 3 missed by 3.9 ps at TT in func, where the scan paths are timed at
   the functional period.
 
+Rebuild
+-------
+
+After these changes the flow was started again from synthesis for both
+levels (``make -j2 THREADS=8 bank-views top-place``). The top's new synthesis
+and placement (placement N) reached -19.8 ps, TNS -2.56 ns and hold +0.1 ps at
+placement, with 151,157 um2 of area (L: -20.3 ps, -2.53 ns, -0.2 ps). The
+bank's detailed route took 1,302 s and left no violations, its ECO took
+2,232 s and left none, and its views were written. ``signoff run
+signoff/pbm_bank.toml --only timing`` on the new bank read exactly what
+bank_r6_route's full run had read: setup -37.3 ps at SS on 52 endpoints, hold
+-3.3 ps at FF on 7, and 20 slew pins over the limit, worst 471.4 ps. The top
+stopped after placement; its tree stage and later stages have not run on N.
+
 Not run or not checked
 ----------------------
 
