@@ -133,7 +133,16 @@ run would meet as well:
   east edge.
 - routing: the H-tree nets carry the rule HTREE_WIRE, which named only M6 and
   M7, and the checker's DEF read rejects the nets' lower via stacks. The rule
-  now names every routing layer.
+  now names every routing layer. With that rule completed on the same
+  database, ``signoff run --only routing`` read every tile and found what the
+  stop had hidden. Besides the strip's markers, the H-tree breaks the minimum
+  area at 83 of its stacks on each of M2 to M5 (46 on M6), its M6 and M7
+  wires overlap the keep-out obstructions that the tree stage leaves around
+  them (69 and 71 shorts against obstructions), and two of its nets come too
+  close on M6 near the north tap (x = 239.9 um, y = 379.5 um). None of these
+  is fixed yet. The stacks need patches of the minimum area on every layer,
+  and the keep-outs must end where the wires begin, or go once the route is
+  done.
 - macros: the top is floorplanned with the bank's abstract written from its
   placed database, and sign-off compares it with the view LEF of the routed
   bank. The obstructions differ (the routed bank's shapes reach 0.139 um from
