@@ -253,7 +253,12 @@ if {[llength $balance_pads]} {
 # The SDC is read again so that the port budgets count from the propagated mean.
 read_flow_sdc
 refresh_parasitics placement
-repair_design
+# Repair here reads placement estimates, which the routed top exceeds: on
+# placement L, 1,056 pins broke the slew limit at global route and 3,518 on
+# the extracted route (median 358 ps against 320, up to 907 ps at the inputs
+# of the wire buffers that placement spaces up to 150 um apart). The slew and
+# capacitance margins and a shorter wire limit are set for that.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 detailed_placement
 refresh_parasitics placement
 repair_timing -setup -max_passes 2 -repair_tns 0

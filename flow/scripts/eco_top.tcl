@@ -1,79 +1,257 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 
+# Top ECO on the routed database: threshold-voltage swaps only.
+#
+# The kit's R, L and SL cells of one function and size share one footprint and
+# one pin layout (only the implant differs), so a swap needs no new wiring and
+# leaves every routed wire as it is. An ECO that adds or moves cells could not
+# be used at the top: on placement L the incremental global route of the 7,466
+# nets that such repairs touched sat in FastRoute's maze route for over three
+# hours, and the resizer's own swap move crashed (signal 11 in
+# grt::GlobalRouter::addDirtyNet) on a database without a global route. Slew,
+# capacitance and hold buffers are therefore left to the global-route stage.
+#
+# Setup: every cell on a path that misses setup at SS steps to the next faster
+# threshold (R, then L, then SL), round by round, while SL cells stay within
+# the share that the specification allows. Hold: cells on a path that misses
+# hold at FF step back to a slower threshold where their own worst setup slack
+# leaves room. A round whose swaps open a new miss on the other check is
+# partly undone: the cells of the new misses go back.
+
 load_stage $::env(IN_ODB)
 set ::clock_tree_built 1
 read_flow_sdc
 set block [ord::get_db_block]
+set db [ord::get_db]
 set stage $::env(ECO_STAGE)
 set report $out_dir/reports/$stage.rpt
 file mkdir [file dirname $report]
 
-# The top's route runs alone on the machine, so it takes twelve threads.
-set_thread_count 12
-
 # timing on the routed wires, extracted in a session of its own
 read_spef $out_dir/${stage}_before.spef
-tee -file $report {report_worst_slack -max -digits 1}
-tee -append -file $report {report_tns -max -digits 1}
-tee -append -file $report {report_worst_slack -min -digits 1}
-tee -append -file $report {report_tns -min -digits 1}
-tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-
-# where every cell stands before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc summary {label} {
+  global report
+  set text [format "%s: setup %.1f ps (TNS %.2f ns, %d endpoints), hold %.1f ps (%d endpoints)" $label \
+    [sta::worst_slack -max] [expr {[sta::total_negative_slack -max] / 1000.0}] [llength [violating_ends max]] \
+    [sta::worst_slack -min] [llength [violating_ends min]]]
+  set file [open $report a]
+  puts $file $text
+  close $file
+  puts $text
 }
+proc violating_ends {min_max} {
+  set corner [expr {$min_max eq "max" ? "slow" : "fast"}]
+  return [find_timing_paths -path_delay $min_max -corner $corner -slack_max -0.0001 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+}
+close [open $report w]
+summary "before"
 
-# edits
-# The H-tree's cells and nets are dont_touch from the tree stage, and its wires
-# are FIXED, so the repairs and the router leave it as drawn.
-set_routing_layers -signal $route_layers -clock $clock_route_layers
-set_global_routing_layer_adjustment $route_layers $route_adjustment
-global_route -start_incremental
-repair_design -slew_margin 5
-repair_timing -setup -repair_tns 100 -setup_margin 10
-repair_timing -hold -hold_margin 10
-detailed_placement
-
-# Nets whose pins were moved, resized or added lose their wires, so the router
-# joins them again. Untouched nets keep theirs.
-set touched [dict create]
+# cells that may be swapped
+# Clock cells, the H-tree's dont_touch cells, macros and physical cells stay.
+set vt_order {R L SL}
+proc vt_of {name} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
+    return $vt
+  }
+  return {}
+}
+proc with_vt {name vt} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $name "_ASAP7_75t_$vt"]
+}
+set std_cells 0
+set sl_cells 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
+  }
+  incr std_cells
+  if {[vt_of [$master getName]] eq "SL"} {
+    incr sl_cells
+  }
+}
+# The specification allows 25% SLVT cells; the ECO stops at 24%.
+set sl_limit [expr {int(0.24 * $std_cells)}]
+
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch] || [vt_of [$master getName]] eq {}} {
+    return 0
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 0
     }
   }
+  return 1
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-tee -append -file $report [list puts "eco: [dict size $touched] nets rerouted"]
-# The incremental route takes 50 overflow iterations unless told otherwise,
-# and in the hub's congestion it ran over half an hour for the 11,001 nets of
-# L's ECO. It gets the eight of the top's first route.
-global_route -end_incremental -allow_congestion -congestion_iterations 8 \
-  -congestion_report_file $out_dir/reports/${stage}_congestion.rpt -verbose
 
-# With routed and FIXED nets in the database, the router's first iterations
-# route only the nets without wires, and the rest work on the markers that the
-# detailed route left. On placement L the top's route left 506 in one
-# dense strip at the hub's east edge, where later iterations took three to
-# five minutes each and removed about a tenth, so the pass is bounded to eight
-# iterations. The bank's reroute of the nets at stuck markers is not done,
-# because in that strip it would strip the wires of most of the hub's lists.
-set drc_file $out_dir/reports/${stage}_drc.rpt
-detailed_route -output_drc $drc_file -drc_report_iter_step 2 -droute_end_iter 8 -verbose 1 -or_seed 1
+# Each violating endpoint with the instances on its path's data part (after
+# the launching clock pin). Path objects last only until the next search or
+# netlist edit, so everything is read out at once.
+proc violations {min_max} {
+  set block [ord::get_db_block]
+  set result {}
+  foreach path_end [violating_ends $min_max] {
+    set insts {}
+    foreach point [get_property $path_end points] {
+      set cells [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cells] == 0} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [lindex $cells 0]]]
+      if {$inst ne "NULL"} {
+        dict set insts [$inst getName] $inst
+      }
+    }
+    lappend result [list [get_full_name [get_property $path_end endpoint]] [dict values $insts]]
+  }
+  return $result
+}
+
+proc swap {inst vt} {
+  global db sl_cells
+  set old [[$inst getMaster] getName]
+  set new_master [$db findMaster [with_vt $old $vt]]
+  if {$new_master eq "NULL"} {
+    return 0
+  }
+  if {[vt_of $old] eq "SL"} {
+    incr sl_cells -1
+  }
+  if {$vt eq "SL"} {
+    incr sl_cells
+  }
+  replace_cell [$inst getName] [$new_master getName]
+  return 1
+}
+
+# setup rounds
+set setup_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [violations max]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set hold_before [dict create]
+  foreach end [violations min] {
+    dict set hold_before [lindex $end 0] 1
+  }
+  set changed {}
+  set seen [dict create]
+  foreach end $ends {
+    foreach inst [lindex $end 1] {
+      set name [$inst getName]
+      if {[dict exists $seen $name] || ![swappable $inst]} {
+        continue
+      }
+      dict set seen $name 1
+      set vt [vt_of [[$inst getMaster] getName]]
+      set index [lsearch -exact $vt_order $vt]
+      if {$index < 0 || $index == [llength $vt_order] - 1} {
+        continue
+      }
+      set next [lindex $vt_order [expr {$index + 1}]]
+      if {$next eq "SL" && $sl_cells >= $sl_limit} {
+        continue
+      }
+      if {[swap $inst $next]} {
+        lappend changed [list $inst $vt]
+      }
+    }
+  }
+  if {[llength $changed] == 0} {
+    break
+  }
+  # new hold misses: their cells go back
+  set undone 0
+  set changed_names [dict create]
+  foreach item $changed {
+    dict set changed_names [[lindex $item 0] getName] [lindex $item 1]
+  }
+  foreach end [violations min] {
+    if {[dict exists $hold_before [lindex $end 0]]} {
+      continue
+    }
+    foreach inst [lindex $end 1] {
+      set name [$inst getName]
+      if {[dict exists $changed_names $name]} {
+        swap $inst [dict get $changed_names $name]
+        dict unset changed_names $name
+        incr undone
+      }
+    }
+  }
+  incr setup_swaps [expr {[llength $changed] - $undone}]
+  summary "setup round $round: [llength $changed] cells to a faster threshold, $undone undone for new hold misses"
+}
+
+# hold rounds
+# A cell may slow down only where its own worst setup slack at SS keeps 30 ps.
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [violations min]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set setup_before [dict create]
+  foreach end [violations max] {
+    dict set setup_before [lindex $end 0] 1
+  }
+  set changed {}
+  set seen [dict create]
+  foreach end $ends {
+    foreach inst [lindex $end 1] {
+      set name [$inst getName]
+      if {[dict exists $seen $name] || ![swappable $inst]} {
+        continue
+      }
+      dict set seen $name 1
+      set vt [vt_of [[$inst getMaster] getName]]
+      set index [lsearch -exact $vt_order $vt]
+      if {$index <= 0} {
+        continue
+      }
+      set worst 1e9
+      foreach pin [get_pins -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst < 30.0} {
+        continue
+      }
+      if {[swap $inst [lindex $vt_order [expr {$index - 1}]]]} {
+        lappend changed [list $inst $vt]
+      }
+    }
+  }
+  if {[llength $changed] == 0} {
+    break
+  }
+  set undone 0
+  set changed_names [dict create]
+  foreach item $changed {
+    dict set changed_names [[lindex $item 0] getName] [lindex $item 1]
+  }
+  foreach end [violations max] {
+    if {[dict exists $setup_before [lindex $end 0]]} {
+      continue
+    }
+    foreach inst [lindex $end 1] {
+      set name [$inst getName]
+      if {[dict exists $changed_names $name]} {
+        swap $inst [dict get $changed_names $name]
+        dict unset changed_names $name
+        incr undone
+      }
+    }
+  }
+  incr hold_swaps [expr {[llength $changed] - $undone}]
+  summary "hold round $round: [llength $changed] cells to a slower threshold, $undone undone for new setup misses"
+}
 
 # fill
 # Each Vt has its own implant, so every flavour in use needs fillers of its own (DPL-0050).
@@ -87,12 +265,12 @@ filler_placement $fillers
 global_connect
 check_placement
 
-set drc_count 0
-if {[file exists $drc_file]} {
-  set drc [open $drc_file]
-  set drc_count [regexp -all {violation type} [read $drc]]
-  close $drc
-}
-tee -append -file $report [list puts "eco: $drc_count routing violations left"]
+# reports
+set file [open $report a]
+puts $file "eco: $setup_swaps threshold swaps for setup, $hold_swaps for hold, SL cells $sl_cells of $std_cells (limit $sl_limit), no cell added or moved, no wire changed"
+close $file
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $report {report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1}
+tee -append -file $report {report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} -digits 1}
 
 save_stage $stage

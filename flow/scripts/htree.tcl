@@ -349,6 +349,12 @@ proc block_fits {box cells orient allowed_blockage} {
   set x $x1
   set half [um 0.032]
   set margin [um 0.04]
+  # The block's own pads and M6 links of different nets keep the wide-wire
+  # spacing from each other: a buffer's A and Y drops are only 0.13 um apart
+  # in y, so two links that run the same way would face each other.
+  set wide [expr {[[$tech findLayer M6] getSpacing [um $::wire_width]] - 1}]
+  set wire_half [expr {[um $::wire_width] / 2}]
+  set own {}
   foreach cell $cells {
     lassign $cell master_name needs
     set master [$db findMaster $master_name]
@@ -373,6 +379,22 @@ proc block_fits {box cells orient allowed_blockage} {
       # it towards.
       if {![line_clear $px $y1 $y1 $y2 $net]} {
         return 0
+      }
+      set shapes [list [list [expr {$px - [um 0.052]}] [expr {$py - $wire_half}] [expr {$px + [um 0.052]}] [expr {$py + $wire_half}]]]
+      if {[lindex $need 0] eq "h"} {
+        set line_x [lindex $need 1]
+        lappend shapes [list [expr {min($px, $line_x) - $wire_half}] [expr {$py - $wire_half}] [expr {max($px, $line_x) + $wire_half}] [expr {$py + $wire_half}]]
+      }
+      foreach shape $shapes {
+        foreach item $own {
+          lassign $item other other_shape
+          if {$other ne $net && [overlaps [grow $shape $wide] $other_shape]} {
+            return 0
+          }
+        }
+      }
+      foreach shape $shapes {
+        lappend own [list $net $shape]
       }
       switch [lindex $need 0] {
         h {
@@ -475,14 +497,74 @@ proc draw_via {net via x y} {
   }
 }
 
+# minimum-area pad on one layer of a via stack
+# A stack's inner layers hold only the two via pads, which stay under the
+# technology's minimum area (M2 0.000504 against 0.000666 um2, M4 and M5 about
+# half of 0.002), and VIA12's M2 pad passes its cut by 5 nm at each end, where
+# the rule wants more on at least one side. Each inner layer gets a wire of
+# the layer's width in its own direction, long enough for the area, on the
+# side that keeps clear of the supplies and of the tree's other nets. On M6 it
+# takes the tree's width, so that every M6 shape of the tree has one width.
+# The pads are left out of the tree's RC graph (under 0.01 fF each).
+proc draw_patch {net layer x y {width {}}} {
+  global tech htree_shapes
+  set tech_layer [$tech findLayer $layer]
+  if {$width eq {}} {
+    set width [$tech_layer getWidth]
+  }
+  set half [expr {$width / 2}]
+  set length [expr {max(int(ceil([$tech_layer getArea] * 1e6 / $width)) + 2, $width + 8)}]
+  set reach [expr {$length - $width}]
+  set horizontal [expr {[$tech_layer getDirection] eq "HORIZONTAL"}]
+  set chosen {}
+  foreach sign {1 -1} {
+    if {$horizontal} {
+      set end [expr {$x + $sign * $reach}]
+      set box [list [expr {min($x, $end) - $half}] [expr {$y - $half}] [expr {max($x, $end) + $half}] [expr {$y + $half}]]
+    } else {
+      set end [expr {$y + $sign * $reach}]
+      set box [list [expr {$x - $half}] [expr {min($y, $end) - $half}] [expr {$x + $half}] [expr {max($y, $end) + $half}]]
+    }
+    if {$chosen eq {}} {
+      set chosen $box
+    }
+    # Supply straps are wide, so they are kept at the spacing of a wide wire.
+    if {[blocked $layer [grow $box [expr {[$tech_layer getSpacing [um 1]] - 1}]]]} {
+      continue
+    }
+    set spacing [expr {[$tech_layer getSpacing $width] - 1}]
+    set clear 1
+    foreach shape $htree_shapes {
+      lassign $shape other other_layer other_box
+      if {$other_layer eq $layer && $other ne [$net getName] && [overlaps [grow $box $spacing] $other_box]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set chosen $box
+      break
+    }
+  }
+  odb::dbSBox_create [net_swire $net] $tech_layer {*}$chosen NONE
+  lappend htree_shapes [list [$net getName] $layer $chosen]
+}
+
 # via stack from the M1 pin up to M6 (top 6) or M7 (top 7)
 proc draw_stack {net inst pin top} {
-  global htree_stack htree_via_layers htree_graph htree_rc
+  global htree_stack htree_via_layers htree_graph htree_rc wire_width
   lassign [drop $inst $pin] x y
   set resistance 0.0
   foreach via [lrange $htree_stack 0 [expr {$top - 2}]] cut [lrange $htree_via_layers 0 [expr {$top - 2}]] {
     draw_via $net $via $x $y
     set resistance [expr {$resistance + 1000 * [lindex [dict get $htree_rc $cut] 0]}]
+  }
+  foreach layer [lrange {M2 M3 M4 M5 M6} 0 [expr {$top - 3}]] {
+    if {$layer eq "M6"} {
+      draw_patch $net M6 $x $y [um $wire_width]
+    } else {
+      draw_patch $net $layer $x $y
+    }
   }
   dict lappend htree_graph [$net getName] [list "[$inst getName]:$pin" "$x $y" $resistance 0]
   return [list $x $y]
@@ -496,6 +578,7 @@ proc link_h {net inst pin line_x} {
     draw_via $net VIA67 $line_x $y
   } else {
     draw_via $net VIA67 $x $y
+    draw_patch $net M6 $x $y [um $::wire_width]
   }
   return $y
 }
@@ -516,8 +599,12 @@ proc link_local {net driver load} {
   lassign [draw_stack $net $load A 6] x2 y2
   draw_wire $net M6 $x1 $y1 $x2 $y1
   draw_via $net VIA67 $x2 $y1
+  if {$x1 == $x2} {
+    draw_patch $net M6 $x1 $y1 [um $::wire_width]
+  }
   draw_wire $net M7 $x2 $y1 $x2 $y2
   draw_via $net VIA67 $x2 $y2
+  draw_patch $net M6 $x2 $y2 [um $::wire_width]
 }
 
 # a straight line through a set of points, drawn piece by piece so each joint is a node
@@ -546,8 +633,9 @@ proc connect_pin {inst pin net} {
 
 # M6 pads and links keep clear of other nets' bus tracks
 proc track_clear {box net} {
-  global used_tracks wire_width
-  set reach [expr {[um $wire_width] / 2 + [um 0.04]}]
+  global used_tracks wire_width tech
+  # A wire wider than 0.032 um needs 0.072 um to its neighbours (the M6 spacing table).
+  set reach [expr {[um $wire_width] / 2 + [[$tech findLayer M6] getSpacing [um $wire_width]]}]
   foreach track [dict get $used_tracks M6] {
     lassign $track coord from to owner
     if {$owner ne $net && [overlaps $box [list $from [expr {$coord - $reach}] $to [expr {$coord + $reach}]]]} {
@@ -705,7 +793,11 @@ for {set round 1} {$round <= 4} {incr round} {
   # tracks
   set trunk_net [new_net trunk]
   set trunk_bus [free_track M6 $spine_y $spine_low $spine_high [expr {$trunk_x - [um 20]}] [expr {$trunk_x + [um 20]}] clock_trunk]
-  set south_line [free_track M7 $trunk_x $trunk_low $trunk_high 0 [expr {$trunk_bus + [um 1]}] clock_trunk]
+  # The south line stands 2.5 um east of the trunk's centre, so that the root
+  # fits between it and the port's line: the root's input link runs west to
+  # the port's line and its output link east to the south line, and the two
+  # never face each other 0.13 um apart.
+  set south_line [free_track M7 [expr {$trunk_x + [um 2.5]}] $trunk_low $trunk_high 0 [expr {$trunk_bus + [um 1]}] clock_trunk]
 
   set upper {}
   foreach branch_index $upper_branches {
@@ -743,7 +835,7 @@ for {set round 1} {$round <= 4} {incr round} {
 
   # root in the south strip
   set root_cells [list [list $htree_root_master [list A [list h $port_x core_clk] Y [list h $south_line clock_trunk]]]]
-  set root [lindex [commit_block htree_root $root_cells [place_block htree_root $root_cells [expr {$trunk_x - [um 1]}] $strip_y {}]] 0]
+  set root [lindex [commit_block htree_root $root_cells [place_block htree_root $root_cells [expr {$port_x + [um 0.2]}] $strip_y {}]] 0]
   connect_pin $root A $core_net
   connect_pin $root Y $trunk_net
 
@@ -953,15 +1045,26 @@ proc check_htree {} {
       lappend faults "$net $layer [lmap value $box { to_um $value }] meets a supply shape"
     }
   }
+  # Spacing follows the wider shape of each pair (the layers' spacing tables:
+  # 0.072 um on M4 to M7 next to a wire wider than the minimum).
   dict for {layer shapes} $by_layer {
-    set spacing [[$tech findLayer $layer] getSpacing]
+    set tech_layer [$tech findLayer $layer]
     set count [llength $shapes]
+    set widths {}
+    foreach shape $shapes {
+      lassign [lindex $shape 1] x1 y1 x2 y2
+      lappend widths [expr {min($x2 - $x1, $y2 - $y1)}]
+    }
     for {set i 0} {$i < $count} {incr i} {
       lassign [lindex $shapes $i] net box
-      set wide [grow $box [expr {$spacing - 1}]]
+      set width [lindex $widths $i]
       for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
         lassign [lindex $shapes $j] other other_box
-        if {$other ne $net && [overlaps $wide $other_box]} {
+        if {$other eq $net} {
+          continue
+        }
+        set spacing [$tech_layer getSpacing [expr {max($width, [lindex $widths $j])}]]
+        if {[overlaps [grow $box [expr {$spacing - 1}]] $other_box]} {
           lappend faults "$net and $other on $layer at [lmap value $box { to_um $value }]"
         }
       }

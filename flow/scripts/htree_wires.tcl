@@ -42,6 +42,7 @@ proc pin_node {graph boxes} {
 # them. Every net is checked before any is changed.
 set widths {}
 set plans {}
+set tree_boxes {}
 foreach net $htree_nets {
   set name [$net getName]
   if {[$net getWire] ne "NULL"} {
@@ -61,6 +62,7 @@ foreach net $htree_nets {
       } else {
         set layer [[$sbox getTechLayer] getName]
         set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        dict set tree_boxes "$layer $box" 1
         lassign $box x1 y1 x2 y2
         set width [expr {min($x2 - $x1, $y2 - $y1)}]
         if {$x2 - $x1 == $y2 - $y1 || $width % 2} {
@@ -247,3 +249,29 @@ foreach net $htree_nets {
   $net setNonDefaultRule $wire_rule
 }
 puts "htree_wires: [llength $htree_nets] nets moved to routed wiring under rule [$wire_rule getName]"
+
+# keep-outs
+# The tree stage put an obstruction one wire width wider than each M6 and M7
+# line, so that the detailed router kept signal wires at double spacing from
+# the tree. With the route done they go, because a reader of the routed
+# database (sign-off's routing check) takes a wire over an obstruction as a
+# short. They are found as exactly those boxes; the floorplan's own
+# obstructions stay.
+set margin [expr {[dict get $widths M6]}]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {$layer ni {M6 M7}} {
+    continue
+  }
+  set inner [list $layer [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+  if {[dict exists $tree_boxes [join $inner]]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed == 0} {
+  error "htree_wires: none of the tree stage's keep-outs was found"
+}
+puts "htree_wires: $removed keep-outs around the tree's M6 and M7 wires removed"
