@@ -549,8 +549,17 @@ top broke that rule 91 times (run ``top_r11_eco``). The supply stacks of the M8
 straps occupy part of the 2 um reservation, so a line may leave it by up to 3
 um. After the tree is drawn the reservation is replaced by obstructions one
 wire width wider than each wire on each side, so signal wires keep at least
-double spacing from it. The script stops if any of its shapes touches another
-net of the tree or a supply shape.
+double spacing from it. These keep-outs are removed once the detailed route is
+done, because a reader of the routed database takes a wire over an obstruction
+as a short: sign-off's routing check counted 140 such shorts on the first
+routed top (run ``top_r11_eco``). The script stops if any of its shapes touches
+another net of the tree or a supply shape, or comes closer to one than the
+layer's spacing table allows for the wider of the two shapes (0.072 um next to
+a wire wider than 0.032 um on M4 to M7). The same spacing applies to the M6
+links of one buffer: a buffer's A and Y drops are only 0.13 um apart in y, so
+its two links must not run the same way. The root's input link therefore runs
+west to the port's M7 line and its output link east to the trunk's south line,
+which stands 2.5 um east of the trunk's centre for that.
 
 The drawn nets are timed with their own RC trees, written as SPEF from the
 shapes with the kit's M6 and M7 values per um. The resistance is the minimum
@@ -572,11 +581,18 @@ lower ones at their default width, because a net's rule covers all of its
 wiring and a DEF reader rejects a rule without a layer that the net uses.
 Sign-off's routing check stopped on exactly that on the first routed top.
 
-The via stacks are not checked against the kit's minimum-area rules by the
-script. Sign-off's DRC on the first routed top found the width rule above
-broken on the tree's wires and 65 markers of V1.M2.EN.2 (M2's enclosure of V1)
-at the tree's buffers, where the drawn stacks meet the M1 pins (run
-``top_r11_eco``). The stacks are not fixed yet.
+Sign-off's DRC on the first routed top found 65 markers of V1.M2.EN.2 (M2's
+enclosure of V1) at the tree's buffers, where VIA12's M2 pad passes the cut by
+exactly 5 nm at each end, and its routing check found the stacks' inner layers
+under the technology's minimum area (83 places on each of M2 to M5, 46 on M6),
+since they held only two via pads each (run ``top_r11_eco``). Each inner layer
+of a stack now gets a pad of the layer's width in its preferred direction,
+long enough for the minimum area (0.039 um on M2 and M3, 0.086 um on M4 and
+M5), on the side that keeps clear of the supplies and the tree's other nets;
+on M6 the pad takes the tree's 0.096 um width, so that every M6 shape of the
+tree has one width. The pads are left out of the tree's RC trees (under 0.01 fF
+each). Whether they clear both rules is read at the next sign-off run of the
+routed top.
 
 Matching
 ~~~~~~~~
