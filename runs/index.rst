@@ -296,6 +296,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - not run
      - not run
      - 151,157 (62%, with banks)
+   * - `top_r12_route <top_r12_route.rst>`_ N
+     - pbm_top
+     - 6_final and views by make, then a full sign-off run: the flow's own top to GDS for the first time
+     - -21.4 (tree), -78.8 (global route), -136.3 (extracted route), -110.8 (after the threshold-swap ECO), -160.6 (sign-off, SS, the scan hop in func)
+     - -0.14 (tree), -0.50 (global route), -33.01 (extracted), -2.02 (ECO), -2.24 (sign-off)
+     - -6.8 (global route), -15.6 (ECO), -14.3 (sign-off, FF)
+     - 520
+     - 5 router violations left; routing check 65 items (about 55 at the H-tree's pads)
+     - 153,029 (63%, with banks, global route)
    * - `bank_r7_route <bank_r7_route.rst>`_
      - pbm_bank
      - trial, not in the flow: 5_2_route; the ECO stopped in its detailed route (DRT-1231), no sign-off
