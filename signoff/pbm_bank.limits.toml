@@ -41,3 +41,9 @@ top_supply_layer = "M5"
 fakeram_256x128 = 6.0
 fakeram_256x64 = 4.0
 fakeram7_256x32 = 3.0
+
+# Outline set by the 53% starting utilization of the partition: the
+# 145.10 x 120.69 um die, with rounding to the row and track grids
+[[goal]]
+figure = "die_area_um2"
+max = 17600
