@@ -41,14 +41,27 @@ refresh_parasitics global_routing
 tee -file $report {report_worst_slack -max -digits 1}
 tee -append -file $report {report_worst_slack -min -digits 1}
 
-# No repair_design here. On placement F it took 45 minutes for 680 slew
-# misses, and setup repair then began at -347.2 ps against -156.5 before it.
-# Slew is repaired on the extracted route in the ECO instead.
+# Slew first, on the routed estimate: 423 pins at 10 minutes on placement N,
+# where placement F once took 45 minutes for 680.
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/5_1_congestion_final.rpt
+
+# second round
+# Legalizing the repairs and routing them again took placement N's route from
+# 0.0 to -86.4 ps and hold from +5.0 to -9.7 ps. A second round on the new
+# route brought it back to -20.0 ps and +4.5 ps in 15 minutes.
+refresh_parasitics global_routing
+tee -append -file $report {report_worst_slack -max -digits 1}
+tee -append -file $report {report_worst_slack -min -digits 1}
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/5_1_congestion_second.rpt
 check_placement
 
 # reports

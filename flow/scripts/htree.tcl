@@ -282,12 +282,14 @@ proc drop_point {master pin x y orient} {
 }
 
 set htree_lines {}
-proc line_clear {x y from to net} {
+proc line_clear {x y from to net {own_net 0}} {
   global htree_lines
   foreach line $htree_lines {
     lassign $line lx ly1 ly2 lnet
-    if {$lnet ne $net && abs($lx - $x) < [um 0.2] && $ly1 <= max($y, $to) && min($y, $from) <= $ly2} {
-      return 0
+    if {abs($lx - $x) < [um 0.2] && $ly1 <= max($y, $to) && min($y, $from) <= $ly2} {
+      if {$lnet ne $net || ($own_net && $lx != $x)} {
+        return 0
+      }
     }
   }
   return 1
@@ -371,6 +373,11 @@ proc block_fits {box cells orient allowed_blockage} {
           return 0
         }
       }
+      # The M5 rectangle of a link inside the block stands off the supply
+      # straps by a wide wire's spacing.
+      if {[blocked M5 [grow $pad [[$tech findLayer M5] getSpacing [um 1]]]]} {
+        return 0
+      }
       if {![track_clear $pad $net]} {
         return 0
       }
@@ -409,7 +416,9 @@ proc block_fits {box cells orient allowed_blockage} {
           if {[blocked M7 [list [expr {$px - $half - $margin}] [expr {min($py, $bus_y) - $half - $margin}] [expr {$px + $half + $margin}] [expr {max($py, $bus_y) + $half + $margin}]]]} {
             return 0
           }
-          if {![line_clear $px [expr {min($py, $bus_y)}] [expr {min($py, $bus_y)}] [expr {max($py, $bus_y)}] [lindex $need 2]]} {
+          # Stubs of one net to one bus, such as the first level's inputs
+          # from the trunk, must not run side by side either.
+          if {![line_clear $px [expr {min($py, $bus_y)}] [expr {min($py, $bus_y)}] [expr {max($py, $bus_y)}] [lindex $need 2] 1]} {
             return 0
           }
         }
@@ -471,12 +480,15 @@ proc net_swire {net} {
   return [odb::dbSWire_create $net FIXED]
 }
 
-proc draw_wire {net layer x1 y1 x2 y2} {
+proc draw_wire {net layer x1 y1 x2 y2 {width {}}} {
   global tech wire_width htree_shapes htree_graph htree_rc
   if {$x1 == $x2 && $y1 == $y2} {
     return
   }
-  set half [expr {[um $wire_width] / 2}]
+  if {$width eq {}} {
+    set width [um $wire_width]
+  }
+  set half [expr {$width / 2}]
   set box [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
   odb::dbSBox_create [net_swire $net] [$tech findLayer $layer] {*}$box NONE
   lappend htree_shapes [list [$net getName] $layer $box]
@@ -536,7 +548,9 @@ proc draw_patch {net layer x y {width {}}} {
     set clear 1
     foreach shape $htree_shapes {
       lassign $shape other other_layer other_box
-      if {$other_layer eq $layer && $other ne [$net getName] && [overlaps [grow $box $spacing] $other_box]} {
+      # A shape of the same net that the pad does not touch must keep the
+      # spacing too, or the two form a notch.
+      if {$other_layer eq $layer && [overlaps [grow $box $spacing] $other_box] && ($other ne [$net getName] || ![overlaps [grow $box 1] $other_box])} {
         set clear 0
         break
       }
@@ -551,7 +565,7 @@ proc draw_patch {net layer x y {width {}}} {
 }
 
 # via stack from the M1 pin up to M6 (top 6) or M7 (top 7)
-proc draw_stack {net inst pin top} {
+proc draw_stack {net inst pin top {bare {}}} {
   global htree_stack htree_via_layers htree_graph htree_rc wire_width
   lassign [drop $inst $pin] x y
   set resistance 0.0
@@ -560,6 +574,9 @@ proc draw_stack {net inst pin top} {
     set resistance [expr {$resistance + 1000 * [lindex [dict get $htree_rc $cut] 0]}]
   }
   foreach layer [lrange {M2 M3 M4 M5 M6} 0 [expr {$top - 3}]] {
+    if {$layer in $bare} {
+      continue
+    }
     if {$layer eq "M6"} {
       draw_patch $net M6 $x $y [um $wire_width]
     } else {
@@ -593,29 +610,34 @@ proc link_v {net inst pin bus_y} {
   return $x
 }
 
-# link between neighbours in a block: M6 at the driver's height, M7 down to the load
+# link between neighbours in a block
+# The driver's Y drop and the load's A drop are 0.054 um apart in x and
+# 0.13 um in y, so separate pads on M5 and M6 would face each other closer
+# than the corner and line spacing, and the deck allows no bent shape on
+# either layer. One rectangle on each layer covers both stacks instead.
 proc link_local {net driver load} {
-  lassign [draw_stack $net $driver Y 6] x1 y1
-  lassign [draw_stack $net $load A 6] x2 y2
-  draw_wire $net M6 $x1 $y1 $x2 $y1
-  draw_via $net VIA67 $x2 $y1
-  if {$x1 == $x2} {
-    draw_patch $net M6 $x1 $y1 [um $::wire_width]
+  global tech htree_shapes htree_graph htree_rc wire_width
+  lassign [draw_stack $net $driver Y 6 {M5 M6}] x1 y1
+  lassign [draw_stack $net $load A 6 {M5 M6}] x2 y2
+  foreach layer {M5 M6} half [list [um 0.027] [expr {[um $wire_width] / 2}]] {
+    set box [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+    odb::dbSBox_create [net_swire $net] [$tech findLayer $layer] {*}$box NONE
+    lappend htree_shapes [list [$net getName] $layer $box]
   }
-  draw_wire $net M7 $x2 $y1 $x2 $y2
-  draw_via $net VIA67 $x2 $y2
-  draw_patch $net M6 $x2 $y2 [um $::wire_width]
+  lassign [dict get $htree_rc M6] r c
+  set length [to_um [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
+  dict lappend htree_graph [$net getName] [list "$x1 $y1" "$x2 $y2" [expr {1000 * $r * $length}] [expr {$c * $length}]]
 }
 
 # a straight line through a set of points, drawn piece by piece so each joint is a node
-proc draw_line {net layer fixed points} {
+proc draw_line {net layer fixed points {width {}}} {
   global htree_lines
   set coords [lsort -integer -unique $points]
   foreach from [lrange $coords 0 end-1] to [lrange $coords 1 end] {
     if {$layer eq "M6"} {
-      draw_wire $net M6 $from $fixed $to $fixed
+      draw_wire $net M6 $from $fixed $to $fixed $width
     } else {
-      draw_wire $net M7 $fixed $from $fixed $to
+      draw_wire $net M7 $fixed $from $fixed $to $width
     }
   }
   if {$layer eq "M7"} {
@@ -907,7 +929,9 @@ for {set round 1} {$round <= 4} {incr round} {
   # wires
   set port_node "$port_x $port_y"
   set root_a [link_h $core_net $root A $port_x]
-  draw_line $core_net M7 $port_x [list $port_y $root_a]
+  # The line from the port takes the pin's width, since the deck allows no
+  # bent M7 shape and the pin and a wider line would form one.
+  draw_line $core_net M7 $port_x [list $port_y $root_a] [expr {[$port_box xMax] - [$port_box xMin]}]
   set root_y [link_h $trunk_net $root Y $south_line]
   draw_line $trunk_net M7 $south_line [list $root_y $trunk_bus]
   draw_via $trunk_net VIA67 $south_line $trunk_bus
