@@ -1,4 +1,4 @@
-# Project checks beyond signoff: make check-flat check-clock check-budgets check-cells check-scan, or make checks
+# Project checks beyond signoff: make check-flat check-clock check-budgets check-cells check-scan check-scan-entry, or make checks
 
 THREADS ?= 8
 CHECKS_OUT ?= build/checks
@@ -15,12 +15,12 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAMS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 
-.PHONY: checks check-flat check-clock check-budgets check-cells check-scan
+.PHONY: checks check-flat check-clock check-budgets check-cells check-scan check-scan-entry
 
 # Each check prints PASS or FAIL lines, and a failed check doesn't stop the others.
 checks:
 	@status=0; \
-	for target in check-flat check-clock check-budgets check-cells check-scan; do \
+	for target in check-flat check-clock check-budgets check-cells check-scan check-scan-entry; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -65,3 +65,9 @@ check-scan:
 	python3 checks/scan_shift.py --level top --netlist $(TOP_NETLIST) --bank-netlist $(BANK_NETLIST) \
 	  --work $(CHECKS_OUT)/scan/top --report $(CHECKS_OUT)/scan_top.rpt --timeout $(SCAN_TIMEOUT) || status=1; \
 	exit $$status
+
+# The top's func constraints drop setup on the banks' scan_in pins, which holds
+# only while the first scan flop of each bank takes D with scan_en low.
+check-scan-entry:
+	@mkdir -p $(CHECKS_OUT)
+	python3 checks/scan_entry.py --bank-netlist $(BANK_NETLIST) --top-netlist $(TOP_NETLIST) --report $(CHECKS_OUT)/scan_entry.rpt

@@ -77,6 +77,11 @@ if {$mode eq "func" && ![info exists ::pbm_flow]} {
   # In func, scan_out follows the last register of its chain and nothing
   # outside samples it, so only its hold check is kept. Shift times its setup.
   set_false_path -setup -to [get_ports {scan_out[*]}]
+  # A bank's scan_in reaches only the SI pin of its first scan flop, whose SE
+  # is scan_en, low in func, so the flop takes D and never scan_in (proved on
+  # the final netlists by checks/scan_entry.py). The hops into the banks keep
+  # their hold check here and are timed in full in shift.
+  set_false_path -setup -through [get_pins {u_bank*/scan_in}]
 }
 
 # control ring, south edge
