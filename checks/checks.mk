@@ -71,3 +71,12 @@ check-scan:
 check-scan-entry:
 	@mkdir -p $(CHECKS_OUT)
 	python3 checks/scan_entry.py --bank-netlist $(BANK_NETLIST) --top-netlist $(TOP_NETLIST) --report $(CHECKS_OUT)/scan_entry.rpt
+
+# Bank port budgets from the flat runs, written to the file that the bank's SDC
+# sources. BUDGET_RUN names the top's run that check-flat timed, for the file's header.
+BUDGET_SDC ?= flow/sdc/pbm_bank.sdc
+.PHONY: budgets-derive
+budgets-derive:
+	@test -n "$(BUDGET_RUN)" || { echo "FAIL: budgets derivation: set BUDGET_RUN to the top's run"; exit 1; }
+	python3 checks/budgets.py --sdc $(BUDGET_SDC) --derive flow/sdc/pbm_bank_budgets.tcl --run $(BUDGET_RUN) \
+	  --runs $(foreach run,slow_func fast_func slow_shift fast_shift,$(FLAT)/$(run)) --report $(CHECKS_OUT)/budgets_derive.rpt

@@ -279,11 +279,13 @@ if {[catch {
 
   # bank pins
   # Inputs are read at the loads of the pin's net inside the bank and outputs at
-  # its driver there. Required times come from arrival plus slack on each edge.
+  # its driver there. Required times come from arrival and slack on each edge,
+  # arrival plus slack for setup and arrival less slack for hold.
   # A pin that case analysis or a tie cell holds is marked with its value, and
   # an output that nothing loads outside the bank is marked open.
   set ports [open $out_dir/bank_ports.tsv w]
   puts $ports "# corner $corner mode $mode parasitics $parasitics"
+  puts $ports "# required_min arrival_less_slack"
   puts $ports "# [join [lmap clock [get_clocks *] { format "period_%s %.1f" [get_full_name $clock] [get_property $clock period] }]]"
   puts $ports "instance\tport\tdirection\tstate\tarrival_min_ps\tarrival_max_ps\trequired_min_ps\trequired_max_ps"
   foreach bank $banks {
@@ -322,7 +324,7 @@ if {[catch {
           dict set values arrival_min [early [dict get $values arrival_min] $arrival_min]
           dict set values arrival_max [late [dict get $values arrival_max] $arrival_max]
           if {$arrival_min ne "" && $slack_min ne ""} {
-            dict set values required_min [late [dict get $values required_min] [expr {$arrival_min + $slack_min}]]
+            dict set values required_min [late [dict get $values required_min] [expr {$arrival_min - $slack_min}]]
           }
           if {$arrival_max ne "" && $slack_max ne ""} {
             dict set values required_max [early [dict get $values required_max] [expr {$arrival_max + $slack_max}]]
