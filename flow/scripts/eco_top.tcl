@@ -46,8 +46,49 @@ proc violating_ends {min_max} {
 close [open $report w]
 summary "before"
 
-# cells that may be swapped
-# Clock cells, the H-tree's dont_touch cells, macros and physical cells stay.
+# tap trim
+# The tree stage balances the taps on its own RC model. The extractor gives
+# the tree's wires, which keep double spacing to everything, 25 to 40% less
+# capacitance than that model's per-um figure, and the long branches lose
+# the most: on top_r12_route the taps spread over 40.0 ps at SS on the
+# extracted route against 12.8 ps in the model, u_bank6 earliest. Here the
+# taps are read on the extracted wires and trimmed by threshold swaps of the
+# tree's own cells, which share their footprints, so no drawn wire moves.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pbm_bank"} {
+    lappend taps [$inst getName]
+  }
+}
+set taps [lsort $taps]
+proc tap_arrival {bank} {
+  tee -quiet -variable text [list report_arrival -scene slow $bank/core_clk]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no rising arrival at $bank/core_clk"
+  }
+  return $late
+}
+proc tap_spread {} {
+  global taps
+  set values [lmap bank $taps { tap_arrival $bank }]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# the tree's cells above each tap, from its clock pin back to the root
+set tree_cells {}
+foreach bank $taps {
+  set net [[[$block findInst $bank] findITerm core_clk] getNet]
+  set cells {}
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match htree_* [$inst getName]]} {
+      break
+    }
+    lappend cells [$inst getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  dict set tree_cells $bank $cells
+}
 set vt_order {R L SL}
 proc vt_of {name} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
@@ -58,6 +99,78 @@ proc vt_of {name} {
 proc with_vt {name vt} {
   return [regsub {_ASAP7_75t_(R|L|SL)$} $name "_ASAP7_75t_$vt"]
 }
+proc step_vt {inst direction} {
+  global vt_order db
+  set name [[$inst getMaster] getName]
+  set index [expr {[lsearch -exact $vt_order [vt_of $name]] + $direction}]
+  if {$index < 0 || $index >= [llength $vt_order]} {
+    return {}
+  }
+  set master [$db findMaster [with_vt $name [lindex $vt_order $index]]]
+  if {$master eq "NULL"} {
+    return {}
+  }
+  return $master
+}
+
+# Each step tries every cell that lies above the latest tap and not above the
+# earliest (to a faster threshold), and every cell above the earliest and not
+# above the latest (to a slower one), and keeps the swap that narrows the
+# spread most.
+set spread [tap_spread]
+set spread_before $spread
+set trims 0
+for {set step 1} {$step <= 40 && $spread > 6.0} {incr step} {
+  set arrivals [lmap bank $taps { list $bank [tap_arrival $bank] }]
+  set earliest [lindex [lsort -real -index 1 $arrivals] 0 0]
+  set latest [lindex [lsort -real -index 1 $arrivals] end 0]
+  set best {}
+  set best_spread $spread
+  foreach {side direction other} [list $latest 1 $earliest $earliest -1 $latest] {
+    foreach name [dict get $tree_cells $side] {
+      if {$name in [dict get $tree_cells $other]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set old [$inst getMaster]
+      set new [step_vt $inst $direction]
+      if {$new eq {}} {
+        continue
+      }
+      # The tree's cells are dont_touch, which only a swap of their own lifts.
+      $inst setDoNotTouch 0
+      $inst swapMaster $new
+      set trial [tap_spread]
+      $inst swapMaster $old
+      $inst setDoNotTouch 1
+      if {$trial < $best_spread - 0.2} {
+        set best [list $inst $new]
+        set best_spread $trial
+      }
+    }
+  }
+  if {$best eq {}} {
+    break
+  }
+  lassign $best inst new
+  $inst setDoNotTouch 0
+  $inst swapMaster $new
+  $inst setDoNotTouch 1
+  set spread $best_spread
+  incr trims
+}
+set file [open $report a]
+puts $file [format "tap trim: %d tree cells swapped, tap spread at SS %.1f to %.1f ps on the extracted route" $trims $spread_before $spread]
+foreach bank $taps {
+  tee -quiet -variable text [list report_arrival -scene fast $bank/core_clk]
+  regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early fast
+  puts $file [format "  %s %.1f ps at SS, %.1f ps at FF" $bank [tap_arrival $bank] $fast]
+}
+close $file
+summary "after the tap trim"
+
+# cells that may be swapped
+# Clock cells, the H-tree's dont_touch cells, macros and physical cells stay.
 set std_cells 0
 set sl_cells 0
 foreach inst [$block getInsts] {
