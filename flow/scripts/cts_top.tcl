@@ -90,8 +90,8 @@ set_dont_touch [lmap net $htree_nets_all { $net getName }]
 # its tree buffers at that centre, where 106 gates and 225 BUFx12f once
 # filled a strip that the detailed route could not clear. The gates stand
 # instead in a grid of slots over the storage, held there while the tree is
-# built, and each drives its eleven registers without a tree. ICGx3 keeps
-# the clock slew at their pins under the limit.
+# built. Without a tree of their own, their registers' clock pins read up to
+# 280 ps of slew at TT against 60, so each gate's net gets one.
 set tail_gates {}
 set xs {}
 set ys {}
@@ -140,23 +140,134 @@ foreach inst $tail_gates {
 puts [format "cts: %d tail gates in %d x %d slots of %.2f x %.2f um" [llength $tail_gates] $columns $rows \
   [expr {$slot_width / double($dbu)}] [expr {$slot_height / double($dbu)}]]
 
-# register tree
-# The ninth branch and the other gated nets are listed, because the builder
-# makes a tree only for listed nets and would rebuffer the H-tree without the
-# list. ring_clk gets an ordinary tree of its own.
-set gated {}
+# clock gates at their registers
+# The placer leaves a gate near the logic of its enable, up to the width of
+# the spine away from its registers. Each gate moves to the middle of its
+# registers, so that it joins their region and its tree starts among them.
+set moved_gates 0
 foreach iterm [$top_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_tail_gate* [$inst getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_tail_gate* [$inst getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [$gclk getITerms] {
+    if {[$load getInst] ne $inst} {
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  lassign [$inst getLocation] x y
+  if {$count && abs($sum_x / $count - $x) + abs($sum_y / $count - $y) > [um 20]} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved_gates
+  }
+}
+detailed_placement
+puts "cts: $moved_gates clock gates moved to their registers"
+
+# roots of the top's registers
+# One tree from the spine's centre spread the top's registers over 160 ps:
+# the egress output registers, behind one gate at the east edge, came 80 ps
+# after the free registers, and the tail registers 30 ps before them. The
+# ninth branch now feeds a root buffer in each third of the die along the
+# spine (ingress, hub, egress) for the free registers and the small gates,
+# and every gate of 64 registers or more is a root of its own. Each root gets
+# its own tree and is balanced to the banks below.
+set die [$block getDieArea]
+set third [expr {([$die xMax] - [$die xMin]) / 3}]
+set region_names {west centre east}
+set region_loads {west {} centre {} east {}}
+set roots {}
+set root_pins {}
+foreach iterm [$top_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     set gclk [[$inst findITerm GCLK] getNet]
-    if {$gclk ne "NULL"} {
-      lappend gated [$gclk getName]
+    if {$gclk ne "NULL" && [llength [$gclk getITerms]] > 64} {
+      dict set roots [$inst getName] $inst
+      dict set root_pins [$inst getName] CLK
+      continue
+    }
+  }
+  lassign [$inst getLocation] x y
+  set index [expr {min(2, max(0, ($x - [$die xMin]) / $third))}]
+  dict lappend region_loads [lindex $region_names $index] $iterm
+}
+set region_nets {}
+foreach region $region_names {
+  set loads [dict get $region_loads $region]
+  if {[llength $loads] == 0} {
+    error "cts: no top registers in the $region region"
+  }
+  # A clock gate weighs as much as its registers, so that the root stands
+  # among the registers that it clocks.
+  set sum_x 0
+  set sum_y 0
+  set weight 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set count 1
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gclk [[$inst findITerm GCLK] getNet]
+      set count [expr {$gclk eq "NULL" ? 1 : max(1, [llength [$gclk getITerms]] - 1)}]
+    }
+    lassign [$inst getLocation] x y
+    incr sum_x [expr {$count * $x}]
+    incr sum_y [expr {$count * $y}]
+    incr weight $count
+  }
+  set net [odb::dbNet_create $block clock_top_$region]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] htree_top_$region]
+  $root setLocation [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $top_net
+  [$root findITerm Y] connect $net
+  dict set roots htree_top_$region $root
+  dict set root_pins htree_top_$region A
+  lappend region_nets $net
+  puts [format "cts: %s region, %d loads for %d registers, root at %.1f %.1f um" $region [llength $loads] $weight \
+    [expr {$sum_x / $weight / double($dbu)}] [expr {$sum_y / $weight / double($dbu)}]]
+}
+puts "cts: [expr {[dict size $roots] - 3}] clock gates of over 64 registers are roots of their own"
+global_connect
+detailed_placement
+
+# register tree
+# The regions' nets, the gated nets and the tail gates' nets are listed,
+# because the builder makes a tree only for listed nets and would rebuffer the
+# H-tree without the list. ring_clk gets an ordinary tree of its own.
+set gated {}
+foreach net [concat $region_nets [list $top_net]] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gclk [[$inst findITerm GCLK] getNet]
+      if {$gclk ne "NULL"} {
+        lappend gated [$gclk getName]
+      }
     }
   }
 }
 set ring_net [[$block findBTerm ring_clk] getNet]
-puts "cts: [llength [$top_net getITerms]] loads on the top branch, [llength $gated] gated nets"
-clock_tree_synthesis -clk_nets [join [concat [list [$top_net getName] [$ring_net getName]] $gated]] \
+puts "cts: [llength $gated] gated nets, [llength $tail_gates] of them behind the tail gates"
+clock_tree_synthesis -clk_nets [join [concat [lmap net $region_nets { $net getName }] [list [$ring_net getName]] $gated]] \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable
 foreach inst $tail_gates {
   $inst setPlacementStatus PLACED
@@ -196,8 +307,8 @@ proc register_arrivals {pins} {
 
 # balance with the banks
 # The top's registers should see the clock when the banks' registers do, at
-# the tap's arrival plus the bank's own insertion. Buffers go in series ahead
-# of the register tree until the means agree within half a buffer.
+# the tap's arrival plus the bank's own insertion. Each region's buffers go in
+# series ahead of its root until its mean agrees within half a buffer.
 refresh_parasitics placement
 set registers [register_clock_pins]
 if {[llength $registers] == 0} {
@@ -209,45 +320,91 @@ dict for {name arrival} $arrivals {
 }
 set tap_mean [expr {$tap_mean / [dict size $arrivals]}]
 set target [expr {$tap_mean + [dict get $bank_insertion slow]}]
-set top_first [$block findInst htree_top_first]
+
+# the root that clocks a register: up the clock path through buffers and small gates
+proc root_of {pin} {
+  global roots
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[dict exists $roots [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "cts: no root above [get_full_name $pin]"
+}
+set region_pins {}
+foreach pin $registers {
+  dict lappend region_pins [root_of $pin] $pin
+}
+
 set balance_pads {}
-for {set round 1} {$round <= 3} {incr round} {
-  lassign [register_arrivals $registers] low high mean
-  set deficit [expr {$target - $mean}]
-  puts [format "cts: round %d, top registers %.1f to %.1f ps, mean %.1f, target %.1f, %d pads" $round $low $high $mean $target [llength $balance_pads]]
-  if {[llength $balance_pads]} {
-    set pad_delay [expr {max(1.0, ($mean - $previous_mean) / ([llength $balance_pads] - $previous_count))}]
+foreach region [dict keys $roots] {
+  if {![dict exists $region_pins $region]} {
+    error "cts: no registers below $region"
   }
-  set count [expr {round($deficit / $pad_delay)}]
-  if {$count <= 0 || $round == 3} {
-    break
+  set pins [dict get $region_pins $region]
+  set root [dict get $roots $region]
+  set root_pin [dict get $root_pins $region]
+  # Pads are never taken out again, so each round adds only whole pads that
+  # stay under the target, starting from a generous 20 ps a pad (a BUFx4f
+  # measured 17 to 18 ps at SS in the first trial of these roots).
+  set chain {}
+  set pad_delay 20.0
+  set previous_count 0
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [register_arrivals $pins] low high mean
+    puts [format "cts: %s round %d, %d registers %.1f to %.1f ps, mean %.1f, target %.1f, %d pads" \
+      $region $round [llength $pins] $low $high $mean $target [llength $chain]]
+    if {[llength $chain] > $previous_count} {
+      set pad_delay [expr {max(1.0, ($mean - $previous_mean) / ([llength $chain] - $previous_count))}]
+    }
+    set count [expr {int(floor(($target - $mean) / $pad_delay + 0.25))}]
+    if {$count <= 0 || $round == 4} {
+      break
+    }
+    set previous_mean $mean
+    set previous_count [llength $chain]
+    lassign [$root getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set number [llength $chain]
+      set label [string map {/ _ . _ \[ _ \] _} $region]
+      set pad [odb::dbInst_create $block [$db findMaster $htree_pad_master] clock_pad_${label}_$number]
+      $pad setLocation [expr {$x - ($number + 1) * [um 0.5]}] $y
+      $pad setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clock_pad_${label}_$number]
+      $net setSigType CLOCK
+      set input [$root findITerm $root_pin]
+      set feed [$input getNet]
+      $input disconnect
+      $input connect $net
+      [$pad findITerm A] connect $feed
+      [$pad findITerm Y] connect $net
+      lappend chain $pad
+    }
+    detailed_placement
+    refresh_parasitics placement
   }
-  set previous_mean $mean
-  set previous_count [llength $balance_pads]
-  unset_dont_touch [$top_first getName]
-  lassign [$top_first getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set number [llength $balance_pads]
-    set pad [odb::dbInst_create $block [$db findMaster $htree_pad_master] htree_top_pad$number]
-    $pad setLocation [expr {$x + ($number + 1) * [um 0.5]}] [expr {$y - [um 0.54]}]
-    $pad setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_top_pad$number]
-    $net setSigType CLOCK
-    set output [$top_first findITerm Y]
-    set driven [$output getNet]
-    $output disconnect
-    $output connect $net
-    [$pad findITerm A] connect $net
-    [$pad findITerm Y] connect $driven
-    lappend balance_pads $pad
-  }
-  set_dont_touch [$top_first getName]
-  refresh_parasitics placement
+  set balance_pads [concat $balance_pads $chain]
 }
 if {[llength $balance_pads]} {
   global_connect
   set_dont_touch [lmap pad $balance_pads { $pad getName }]
 }
+# Repair must not buffer the feed to the roots, or the regions fall apart again.
+set_dont_touch [$top_net getName]
 
 # repair and legalize
 # The SDC is read again so that the port budgets count from the propagated mean.
