@@ -7,6 +7,7 @@ set htree_root_master BUFx24_ASAP7_75t_L
 set htree_pad_master BUFx4f_ASAP7_75t_L
 set htree_stack {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67}
 set htree_via_layers {V1 V2 V3 V4 V5 V6}
+set htree_cap_scale 0.744
 
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -493,10 +494,14 @@ proc draw_wire {net layer x1 y1 x2 y2 {width {}}} {
   odb::dbSBox_create [net_swire $net] [$tech findLayer $layer] {*}$box NONE
   lappend htree_shapes [list [$net getName] $layer $box]
   # The kit's extraction rules know only the minimum width, so a wide wire is
-  # extracted with the minimum width's resistance, and the tree is balanced on that.
+  # extracted with the minimum width's resistance, and the tree is balanced on
+  # that. Its capacitance is not the kit's per-um figure, which counts
+  # neighbours at minimum spacing: the tree keeps double spacing to every
+  # wire, and on top_r12_route the extractor gave its long nets 0.70 to 0.77
+  # of the kit's figure (0.744 over all drawn nets), within 3% of its R.
   lassign [dict get $htree_rc $layer] r c
   set length [to_um [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
-  dict lappend htree_graph [$net getName] [list "$x1 $y1" "$x2 $y2" [expr {1000 * $r * $length}] [expr {$c * $length}]]
+  dict lappend htree_graph [$net getName] [list "$x1 $y1" "$x2 $y2" [expr {1000 * $r * $length}] [expr {$::htree_cap_scale * $c * $length}]]
 }
 
 proc draw_via {net via x y} {
@@ -626,7 +631,7 @@ proc link_local {net driver load} {
   }
   lassign [dict get $htree_rc M6] r c
   set length [to_um [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
-  dict lappend htree_graph [$net getName] [list "$x1 $y1" "$x2 $y2" [expr {1000 * $r * $length}] [expr {$c * $length}]]
+  dict lappend htree_graph [$net getName] [list "$x1 $y1" "$x2 $y2" [expr {1000 * $r * $length}] [expr {$::htree_cap_scale * $c * $length}]]
 }
 
 # a straight line through a set of points, drawn piece by piece so each joint is a node
