@@ -3,7 +3,7 @@ BIRR-PBM design review
 
 The first architecture was reviewed by engineers who had only the requirements
 and that architecture, and who were asked to break it with worked cases. A
-second reading of the architecture added R1 and R2, and our own reading of the
+second reading of the architecture added R1 to R5, and our own reading of the
 specification while writing it added S1 to S4. Each row gives the failing case, its severity, the fix that is
 now in the specification, and the bench run (``+test=NAME``) or flow run that
 covers it.
@@ -141,6 +141,44 @@ covers it.
      - For lossless classes the dynamic threshold only raises XOFF. Their
        first cells are admitted on F >= P alone.
      - ``lossless``
+   * - R4
+     - A core reset in mid-packet joins the packet's first part and the
+       next packet at a host.
+     - high
+     - None needed. ``credit_ready`` falls before the reset's first edge,
+       ``eg_tvalid`` falls at that edge and every cell is voided. A host that
+       drops its partial packet at each edge with ``credit_ready`` low, and
+       grants its space again once it is high, gets the next packet from its
+       first cell. The beat sampled at the first edge still arrives, with
+       ``credit_ready`` already low, and is dropped with its packet.
+     - ``core_reset_framing``: 16 resets of 16 cycles, each with a host in
+       mid-packet after its first cell, in the middle or four cells from its
+       end, some with the MAC cut in mid-packet and some with three hosts
+       cut at once. Hosts keep their own framing per TDEST and every
+       assembled packet is checked against the MAC's. It runs after
+       ``core_reset`` in one bench run, and passes with seeds 1 to 9, with 7
+       to 12 beats per run at a first reset edge and no join.
+   * - R5
+     - Ring bytes that arrive while the ring logic is in reset leave a node
+       in mid-message.
+     - medium
+     - Fixed in the ring node. Before the fix, a frame whose first byte was
+       sampled on the second or third edge after ``ring_rst_n`` rises had its
+       remaining bytes taken as a new frame, so node 0 forwarded a one- or
+       two-byte fragment, which the node its hop named could mark done. No
+       register was written and the next frame was framed correctly. Each
+       node now keeps a flag, loaded from ``ring_in_valid`` while in reset and
+       cleared by an idle cycle, and neither counts nor forwards bytes while
+       it is set, so a frame that was already arriving in reset is dropped
+       to its end. Frames are always followed by an idle cycle, so a frame
+       on the fourth edge is never dropped.
+     - ``ring_reset_frames``: a SCRATCH write to node 0 or a bank node with
+       its first byte on the last edge with the pin low and on edges 1 to 4
+       after it rises, then reads of every SCRATCH and a write and read at
+       node 0 and at a bank node, each at the minimum gap. It runs after
+       ``ring_reset`` in one bench run. It failed on the RTL before the fix
+       (fragments on ``ring_out`` for edges 2 and 3, every other check
+       passed) and passes with it.
    * - S1
      - A free index travels back to the bank and is offered again over several
        cycles. With the buffer nearly full and every free cell in one bank, an

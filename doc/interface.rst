@@ -474,7 +474,10 @@ packet after that is taken normally.
 
 A core reset voids all credit and every cell in the buffer. A host that was
 receiving a packet when egress stopped discards it, and grants its receive
-space again once ``credit_ready`` is high. A ring reset alone returns the
+space again once ``credit_ready`` is high. Note that ``eg_tvalid`` falls only
+at the reset's first ``core_clk`` edge, so the beat sampled at that edge
+arrives with ``credit_ready`` already low. It belongs to the packet that the
+host discards. A ring reset alone returns the
 settings to their reset values in the core, so a lossless class becomes
 lossy until it is written again.
 

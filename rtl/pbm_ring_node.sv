@@ -17,6 +17,8 @@ module pbm_ring_node (
   localparam logic [1:0] OP_WRITE = 2'd1;
   localparam logic [1:0] OP_READ = 2'd2;
 
+  logic       skipping;
+  logic       valid;
   logic [1:0] byte_count;
   logic [1:0] frame_op;
   logic       frame_mine;
@@ -28,15 +30,28 @@ module pbm_ring_node (
   logic [7:0] control_out;
   logic [7:0] next_data;
 
+  // A frame that was already arriving in reset is dropped to its end, so
+  // the first byte sampled after the reset is never taken for a control byte
+  // unless the ring was idle the cycle before.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      skipping <= in_valid;
+    end else if (!in_valid) begin
+      skipping <= 1'b0;
+    end
+  end
+
+  assign valid = in_valid && !skipping;
+
   // byte position within the frame
-  assign is_control = in_valid && (byte_count == 2'd0);
-  assign is_address = in_valid && (byte_count == 2'd1);
-  assign is_data = in_valid && (byte_count == 2'd2);
+  assign is_control = valid && (byte_count == 2'd0);
+  assign is_address = valid && (byte_count == 2'd1);
+  assign is_data = valid && (byte_count == 2'd2);
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       byte_count <= 2'd0;
-    end else if (!in_valid) begin
+    end else if (!valid) begin
       byte_count <= 2'd0;
     end else if (byte_count != 2'd3) begin
       byte_count <= byte_count + 2'd1;
@@ -87,8 +102,8 @@ module pbm_ring_node (
       out_valid <= 1'b0;
       out_data <= 8'd0;
     end else begin
-      out_valid <= in_valid;
-      out_data <= in_valid ? next_data : 8'd0;
+      out_valid <= valid;
+      out_data <= valid ? next_data : 8'd0;
     end
   end
 

@@ -134,18 +134,43 @@ module pbm_tb;
     end
   endfunction
 
+  // A run may chain tests, as in +test=core_reset,core_reset_framing. The
+  // first name seeds the random numbers, so a test that leads a chain sees
+  // the same stream as when it runs alone.
+  string test_list [$];
+
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    test_list.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // scan shift stays off in functional runs
+  always @(posedge core_clk)
+    assert (scan_en === 1'b0)
+      else fail("scan_en high in a functional run");
+
   // clocks
   initial begin
     real ring_half;
     real ring_phase;
+    string first_test;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("hot_classes=%d", hot_classes));
     void'($value$plusargs("period_ns=%f", period_ns));
+    split_tests(test_name);
+    first_test = test_list[0];
     rng = rng ^ (64'(seed) * 64'hD1B54A32D192ED03);
-    foreach (test_name[i]) begin
-      rng = rng ^ (64'(test_name[i]) << (8 * (i % 8)));
+    foreach (first_test[i]) begin
+      rng = rng ^ (64'(first_test[i]) << (8 * (i % 8)));
       void'(rnd());
     end
 
@@ -345,6 +370,28 @@ module pbm_tb;
   int          credit_pct [8];
   int          credit_cap = 200;
   bit [7:0]    credit_once = '0;
+
+  // host receive model, used with credit mode 3
+  localparam int PART_MAX = 2 * MAX_CELLS + 2;
+  bit          receive_on [8];
+  bit          receive_eager [8];
+  int          receive_space [8];
+  int          receive_rate [8];
+  int          receive_granted [8];
+  int          receive_held [8];
+  int          receive_draining [8];
+  longint      receive_drain_at [8];
+  int unsigned receive_tag [8][PART_MAX];
+  int          receive_length [8];
+  bit          receive_damaged [8];
+  int unsigned receive_cut_id [8];
+  int unsigned receive_last_id [8];
+  int          receive_packets [8];
+  int          receive_partials [8];
+  int          receive_joins = 0;
+  int          receive_edge_beats = 0;
+  bit          receive_low_before = 1'b0;
+  bit          receive_seen [int unsigned];
 
   // highest occupancy since the last core reset, and since the last
   // STAGE_MAX reading, with the cell fields of that reading
@@ -1080,6 +1127,8 @@ module pbm_tb;
       case (credit_mode[h])
         1: grant[h] = room;
         2: grant[h] = room && chance(credit_pct[h]);
+        3: grant[h] = (credit_ready === 1'b1 || receive_eager[h]) && receive_held[h] + receive_granted[h] < receive_space[h]
+                      && chance(receive_rate[h]);
         default: grant[h] = 1'b0;
       endcase
       if (credit_once[h]) begin
@@ -1091,6 +1140,136 @@ module pbm_tb;
       end
     end
     credit_valid <= grant;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Host receive model
+  // ------------------------------------------------------------------
+
+  // A host of the model keeps its own AXI4-Stream framing on its TDEST. It
+  // counts a credit as granted only when credit_ready is high at the edge
+  // that samples it, takes every beat with eg_tvalid high, and drops its
+  // partial packet at every edge with credit_ready low. The beat sampled at
+  // the first edge of a core reset (eg_tvalid falls only after that edge) is
+  // taken first and then dropped with the rest of its packet. An eager host
+  // also grants while credit_ready is low, and those credits are void.
+
+  task automatic host_model_start(int host, int space, int rate);
+    receive_on[host] = 1'b1;
+    receive_space[host] = space;
+    receive_rate[host] = rate;
+    receive_granted[host] = credit_avail[host];
+    receive_held[host] = 0;
+    receive_draining[host] = 0;
+    receive_length[host] = 0;
+    receive_damaged[host] = 1'b0;
+    receive_cut_id[host] = 0;
+    receive_last_id[host] = 0;
+    credit_mode[host] = 3;
+  endtask
+
+  function automatic string tag_text(int unsigned tag);
+    return $sformatf("%0d.%0d", tag >> 8, tag & 255);
+  endfunction
+
+  task automatic host_model_packet(int host);
+    int unsigned id;
+    int slot;
+    bit joined;
+    bit in_order;
+    string cells;
+    id = receive_tag[host][0] >> 8;
+    slot = int'(id % SLOTS);
+    joined = 1'b0;
+    in_order = 1'b1;
+    cells = "";
+    for (int i = 0; i < receive_length[host] && i < PART_MAX; i++) begin
+      if ((receive_tag[host][i] >> 8) != id)
+        joined = 1'b1;
+      else if ((receive_tag[host][i] & 255) != 32'(i))
+        in_order = 1'b0;
+      if (i == 0 || (receive_tag[host][i] >> 8) != (receive_tag[host][i - 1] >> 8))
+        cells = {cells, " ", tag_text(receive_tag[host][i])};
+      if (i == receive_length[host] - 1 || (receive_tag[host][i] >> 8) != (receive_tag[host][i + 1] >> 8))
+        cells = {cells, "..", tag_text(receive_tag[host][i])};
+    end
+    if (joined) begin
+      receive_joins++;
+      fail($sformatf("host %0d assembled %0d beats from more than one packet (packet.cell:%s)", host, receive_length[host], cells));
+    end
+    else if (!in_order || receive_length[host] > PART_MAX || pkt_id[slot] != id || pkt_host[slot] != host
+             || receive_length[host] != pkt_cells[slot] || pkt_state[slot] != DELIVERED || receive_damaged[host])
+      fail($sformatf("host %0d assembled %0d beats (packet.cell:%s) that are not one whole packet the MAC sent", host,
+                     receive_length[host], cells));
+    else if (receive_seen.exists(id))
+      fail($sformatf("host %0d assembled packet %0d a second time", host, id));
+    else begin
+      receive_seen[id] = 1'b1;
+      receive_packets[host]++;
+      receive_last_id[host] = id;
+    end
+    receive_draining[host] += receive_length[host];
+    receive_drain_at[host] = cycle + rnd_range(10, 60);
+    receive_length[host] = 0;
+    receive_damaged[host] = 1'b0;
+  endtask
+
+  task automatic host_model_edge();
+    int host;
+    int length;
+    bit ready;
+    ready = credit_ready === 1'b1;
+    for (int h = 0; h < 8; h++)
+      if (receive_on[h] && credit_mode[h] == 3 && credit_valid[h] && ready)
+        receive_granted[h]++;
+
+    // beat
+    if (eg_tvalid === 1'b1 && receive_on[int'(eg_tdest)]) begin
+      host = int'(eg_tdest);
+      if (receive_low_before)
+        fail($sformatf("beat to host %0d with credit_ready low since the edge before", host));
+      if (!ready)
+        receive_edge_beats++;
+      if (receive_granted[host] <= 0)
+        fail($sformatf("host model: beat to host %0d beyond its credit", host));
+      else
+        receive_granted[host]--;
+      receive_held[host]++;
+      length = receive_length[host];
+      if (length < PART_MAX) begin
+        receive_tag[host][length] = eg_tdata[31:0];
+        if (eg_tdata !== cell_data(32'(eg_tdata[31:8]), int'(eg_tdata[7:0])))
+          receive_damaged[host] = 1'b1;
+      end
+      receive_length[host] = length + 1;
+      if (eg_tlast === 1'b1)
+        host_model_packet(host);
+    end
+
+    // egress stopped: partial packets and unused credit go
+    if (!ready) begin
+      for (int h = 0; h < 8; h++) begin
+        if (!receive_on[h])
+          continue;
+        if (receive_length[h] > 0) begin
+          receive_partials[h]++;
+          receive_cut_id[h] = receive_tag[h][0] >> 8;
+          receive_held[h] -= receive_length[h];
+          receive_length[h] = 0;
+          receive_damaged[h] = 1'b0;
+        end
+        receive_granted[h] = 0;
+      end
+    end
+    receive_low_before = !ready;
+
+    // whole packets leave the receive buffer a little later
+    for (int h = 0; h < 8; h++) begin
+      if (receive_on[h] && receive_draining[h] > 0 && cycle >= receive_drain_at[h]) begin
+        receive_held[h] -= receive_draining[h];
+        receive_draining[h] = 0;
+      end
+    end
   endtask
 
   always @(posedge core_clk) begin
@@ -1111,6 +1290,7 @@ module pbm_tb;
       egress_beat();
     end
     check_ports();
+    host_model_edge();
 
     // ingress beat transferred at this edge
     taken = in_tvalid === 1'b1 && in_tready === 1'b1;
@@ -1185,6 +1365,15 @@ module pbm_tb;
   bit          ring_low_seen = 1'b0;
   int          ring_frames_done = 0;
 
+  // ring driven by hand, with every run of valid bytes on ring_out kept
+  bit          ring_manual = 1'b0;
+  int          watch_count = 0;
+  int          watch_bytes = 0;
+  longint      watch_first = 0;
+  int          watch_frames [$];
+  longint      watch_at [$];
+  int          watch_partials = 0;
+
   localparam int FR_QUEUED = 1;
   localparam int FR_SENT = 2;
   localparam int FR_BACK = 3;
@@ -1257,6 +1446,28 @@ module pbm_tb;
     end
   endtask
 
+  task automatic ring_watch();
+    if (ring_out_valid === 1'b1) begin
+      if (watch_count == 0)
+        watch_first = ring_cycle;
+      watch_bytes = (watch_bytes << 8 | int'(ring_out_data)) & 32'hFF_FFFF;
+      watch_count++;
+      return;
+    end
+    if (ring_out_data !== 8'h00)
+      fail($sformatf("ring_out_data %02h while ring_out_valid is low", ring_out_data));
+    if (watch_count == 3) begin
+      watch_frames.push_back(watch_bytes);
+      watch_at.push_back(watch_first);
+    end
+    else if (watch_count != 0) begin
+      watch_partials++;
+      fail($sformatf("ring_out carried a %0d-byte frame (%0h) from ring cycle %0d", watch_count, watch_bytes, watch_first));
+    end
+    watch_count = 0;
+    watch_bytes = 0;
+  endtask
+
   task automatic ring_send();
     int index;
     if (tx_phase == 0) begin
@@ -1313,13 +1524,18 @@ module pbm_tb;
         fr_state[tx_frame] = FR_LOST;
         tx_phase = 0;
       end
+      watch_count = 0;
+      watch_bytes = 0;
     end
     else begin
       ring_blocks = 0;
-      if (ring_low_seen)
+      if (ring_manual)
+        ring_watch();
+      else if (ring_low_seen)
         ring_receive();
     end
-    ring_send();
+    if (!ring_manual)
+      ring_send();
   end
 
   // ------------------------------------------------------------------
@@ -1651,11 +1867,15 @@ module pbm_tb;
                      STAGE_LIMIT));
   endtask
 
-  task automatic finish_run();
+  task automatic end_of_test(string name, int errors_before);
     drain();
     check_status("end of run");
     check_banks_free("end of run");
     check_stage_max("end of run");
+    $display("TEST %s %s", name, errors == errors_before ? "PASS" : "FAIL");
+  endtask
+
+  task automatic finish_run();
     $display("summary: %0d packets and %0d cells delivered, drops %0d %0d %0d %0d, discards %0d, core resets %0d, xoff checks %0d, ring frames %0d",
              delivered_packets, delivered_cells, drops_exp[0], drops_exp[1], drops_exp[2], drops_exp[3],
              discards_exp, core_resets, xoff_checks, ring_frames_done);
@@ -1664,6 +1884,66 @@ module pbm_tb;
     else
       $display("BENCH FAIL");
     $finish;
+  endtask
+
+  function automatic longint test_budget(string name);
+    case (name)
+      "workload": return 120000;
+      "idle_host": return 160000;
+      default: return 100000;
+    endcase
+  endfunction
+
+  // Between chained tests both resets are applied as at power-up, and the
+  // traffic and host settings return to their starting values.
+  task automatic restart();
+    gen_enable = 1'b0;
+    gen_hosts = 8'hFF;
+    gen_classes = 4'hF;
+    gen_size_mode = 0;
+    gen_size_min = 1;
+    gen_size_max = MAX_CELLS;
+    gen_gap_pct = 0;
+    gen_any_bytes_pct = 10;
+    mac_reaction = 0;
+    mac_worst = 1'b0;
+    credit_cap = 200;
+    for (int h = 0; h < 8; h++) begin
+      credit_mode[h] = 0;
+      credit_pct[h] = 100;
+      receive_on[h] = 1'b0;
+      receive_eager[h] = 1'b0;
+    end
+    ring_reset_begin();
+    set_core_reset(1'b0);
+    wait_ring(20);
+    set_ring_reset(1'b1);
+    for (int s = 0; s < 6; s++)
+      setting_close(s, RECOVERY + 40);
+    wait_core(rnd_range(0, 30));
+    set_core_reset(1'b1);
+    wait_ready();
+    wait_core(20);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "single_queue": test_single_queue();
+      "reuse": test_reuse();
+      "two_class": test_two_class();
+      "hot_bank": test_hot_bank();
+      "idle_host": test_idle_host();
+      "lossless": test_lossless();
+      "core_reset": test_core_reset();
+      "core_reset_framing": test_core_reset_framing();
+      "ring_reset": test_ring_reset();
+      "ring_reset_frames": test_ring_reset_frames();
+      "reset_sweep": test_reset_sweep();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // Settle unknown outcomes from the drop counters, taking the admitted ones
@@ -2489,6 +2769,167 @@ module pbm_tb;
       fail("core reset changed a ring register");
   endtask
 
+  task automatic wait_quiet(int guard_limit);
+    int guard;
+    guard = 0;
+    while ((admitted_waiting() > 0 || cycle - last_egress < 40) && guard < guard_limit) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (guard >= guard_limit)
+      fail($sformatf("%0d admitted packets still waiting", admitted_waiting()));
+  endtask
+
+  // A core reset at the minimum length while a host holds part of a packet,
+  // then the next packets after credit_ready rises. Every host follows the
+  // receive model, so a packet it assembles from the tail of one packet and
+  // the start of another fails. Even rounds send one packet at a time while
+  // it is still arriving, so the MAC is cut in mid-packet too. Odd rounds
+  // queue packets for three hosts that grant slowly, so several hosts are in
+  // mid-packet at the reset.
+  task automatic test_core_reset_framing();
+    int rounds;
+    int cut;
+    int edge_first;
+    int assembled;
+    int delivered;
+    int packets_before;
+    int hosts [3];
+    int cells [3];
+    int target;
+    int offset;
+    int partials_before;
+    int delivered_before;
+    int unsigned cut_id;
+    int unsigned next_first;
+    int guard;
+    string where;
+    rounds = 16;
+    cut = 0;
+    edge_first = receive_edge_beats;
+    credits_all(0);
+    for (int h = 0; h < 8; h++)
+      host_model_start(h, rnd_range(150, 255), 100);
+    for (int h = 0; h < 8; h++)
+      host_delivered[h] = 0;
+    receive_seen.delete();
+    if (discard_mode)
+      plan(0, 0, 1, 0);
+    wait_mac_idle();
+
+    for (int round = 0; round < rounds; round++) begin
+      target = (round * 3 + rnd_range(0, 1)) % 8;
+      hosts[0] = target;
+      hosts[1] = (target + rnd_range(1, 7)) % 8;
+      hosts[2] = (hosts[1] + rnd_range(1, 6)) % 8;
+      if (hosts[2] == target)
+        hosts[2] = (hosts[2] + 1) % 8;
+
+      // Offsets from the first cell to the last few. The pin falls up to
+      // two edges after the count is seen and the reset edge may add a
+      // beat, so the host is still in mid-packet at the reset.
+      cells[0] = round % 4 == 3 ? MAX_CELLS : rnd_range(6, 60);
+      case (round % 4)
+        0: offset = 1;
+        1: offset = cells[0] - 4;
+        default: offset = rnd_range(2, cells[0] - 4);
+      endcase
+      if (round % 2 == 0) begin
+        // one packet, reset while the MAC still sends it, now and then one
+        // cell in two cycles so the reset edge may see no beat
+        for (int h = 0; h < 8; h++)
+          receive_rate[h] = 100;
+        if (offset > cells[0] / 2)
+          offset = cells[0] / 2;
+        plan(target, rnd_range(0, 3), chance(30) ? -cells[0] : cells[0], 0);
+      end
+      else begin
+        // Three hosts in mid-packet at once. A first reset voids the credit
+        // they hold, the packets are queued whole, and the hosts then grant
+        // slowly, so the scheduler interleaves their beats.
+        for (int h = 0; h < 8; h++)
+          receive_rate[h] = 0;
+        core_reset(16);
+        wait_ready();
+        if (discard_mode)
+          plan(rnd_range(0, 7), 0, 1, 0);
+        cells[1] = rnd_range(4, 60);
+        cells[2] = rnd_range(4, 60);
+        for (int i = 0; i < 3; i++)
+          plan(hosts[i], rnd_range(0, 3), cells[i], 0);
+        wait_mac_idle();
+        wait_core(20);
+        for (int h = 0; h < 8; h++)
+          receive_rate[h] = rnd_range(20, 50);
+      end
+
+      for (int h = 0; h < 8; h++)
+        receive_eager[h] = chance(50);
+      guard = 0;
+      while (receive_length[target] < offset && guard < 4000) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      where = $sformatf("round %0d host %0d, %0d cells, reset after %0d", round, target, cells[0], receive_length[target]);
+      if (receive_length[target] < offset) begin
+        fail($sformatf("%s: host never reached %0d cells of its packet", where, offset));
+        wait_mac_idle();
+        wait_quiet(20000);
+        continue;
+      end
+      partials_before = receive_partials[target];
+      core_reset(16);
+      if (receive_partials[target] != partials_before + 1)
+        fail($sformatf("%s: the host held no partial packet at the reset", where));
+      else
+        cut++;
+      cut_id = receive_cut_id[target];
+      wait_ready();
+      for (int h = 0; h < 8; h++)
+        receive_rate[h] = rnd_range(50, 100);
+
+      // The ingress drops beats up to the next TLAST, which is either the
+      // rest of the packet in progress or a whole packet.
+      wait_mac_idle();
+      if (discard_mode)
+        plan(rnd_range(0, 7), rnd_range(0, 3), rnd_range(1, 3), 0);
+      next_first = next_id;
+      delivered_before = host_delivered[target];
+      packets_before = receive_packets[target];
+      plan(target, rnd_range(0, 3), rnd_range(1, 40), rnd_range(0, 4));
+      plan(hosts[1], rnd_range(0, 3), rnd_range(1, 40), 0);
+      plan(target, rnd_range(0, 3), rnd_range(1, 20), 0);
+      wait_mac_idle();
+      wait_quiet(20000);
+      if (discard_mode)
+        fail($sformatf("%s: ingress still discarding after the packets that followed", where));
+      if (receive_packets[target] - packets_before != 2 || host_delivered[target] - delivered_before != 2)
+        fail($sformatf("%s: host assembled %0d packets after the reset, the block delivered %0d, 2 were sent", where,
+                       receive_packets[target] - packets_before, host_delivered[target] - delivered_before));
+      else if (receive_last_id[target] < next_first || receive_last_id[target] == cut_id)
+        fail($sformatf("%s: last packet assembled %0d, expected one sent after the reset", where, receive_last_id[target]));
+    end
+
+    // every packet the block delivered was assembled whole by its host
+    assembled = 0;
+    delivered = 0;
+    for (int h = 0; h < 8; h++) begin
+      assembled += receive_packets[h];
+      delivered += host_delivered[h];
+    end
+    $display("core reset framing: %0d resets, %0d with the target host in mid-packet, %0d partial packets dropped by hosts, %0d beats at a first reset edge, %0d packets assembled, %0d delivered, %0d joined",
+             rounds, cut, receive_partials.sum(), receive_edge_beats - edge_first, assembled, delivered, receive_joins);
+    if (assembled != delivered)
+      fail($sformatf("hosts assembled %0d packets, the block delivered %0d", assembled, delivered));
+    if (receive_edge_beats == edge_first)
+      fail("no beat arrived at a first reset edge, so that case went untested");
+    for (int h = 0; h < 8; h++) begin
+      receive_on[h] = 1'b0;
+      receive_eager[h] = 1'b0;
+      credit_mode[h] = 0;
+    end
+  endtask
+
   task automatic test_ring_reset();
     int guard;
     int index;
@@ -2544,6 +2985,121 @@ module pbm_tb;
     credits_all(1);
     gen_enable = 1'b1;
     wait_core(1500);
+  endtask
+
+  // Frames driven by hand. Each starts just after a ring edge, so its first
+  // byte is sampled at the next one. A frame with back2 >= 0 must come back
+  // whole with that data byte, nine ring cycles after it entered.
+  int          manual_expect [$];
+  longint      manual_expect_at [$];
+
+  task automatic manual_frame(int byte0, int byte1, int byte2, int back2);
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'(byte0);
+    if (back2 >= 0) begin
+      manual_expect.push_back(expected_byte0(byte0 & 255) << 16 | (byte1 & 255) << 8 | (back2 & 255));
+      manual_expect_at.push_back(ring_cycle + 10);
+    end
+    @(posedge ring_clk);
+    #1;
+    ring_in_data = 8'(byte1);
+    @(posedge ring_clk);
+    #1;
+    ring_in_data = 8'(byte2);
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'(rnd());
+    @(posedge ring_clk);
+    #1;
+  endtask
+
+  // A SCRATCH write whose first byte is sampled on edge k after ring_rst_n
+  // rises (k = 0 is the last edge with the pin low). Frames from k = 0 to 3
+  // must vanish whole and k = 4 must be executed. Reads of every SCRATCH
+  // follow at the minimum gap, then a write and a read at node 0 and at a
+  // bank node, and ring_out must carry exactly those frames. The write data
+  // looks like a control byte, so a node that took a later byte of an
+  // ignored frame as the start of a new one would show it.
+  task automatic test_ring_reset_frames();
+    int offset;
+    int node;
+    int bank_node;
+    int value;
+    int top_value;
+    int bank_value;
+    int partials;
+    int wrong;
+    string result;
+    ring_wait_all();
+    ring_manual = 1'b1;
+    @(posedge ring_clk);
+    #1;
+    for (int round = 0; round < 10; round++) begin
+      offset = round % 5;
+      node = round < 5 ? 0 : rnd_range(1, 8);
+      value = rnd_range(1, 2) << 6 | rnd_range(0, 8);
+      bank_node = rnd_range(1, 8);
+      top_value = rnd_range(1, 255);
+      bank_value = rnd_range(1, 255);
+      manual_expect.delete();
+      manual_expect_at.delete();
+      watch_frames.delete();
+      watch_at.delete();
+      partials = watch_partials;
+
+      // ring reset of 16 edges, the frame placed against its release
+      ring_reset_begin();
+      wait_ring(15);
+      fork
+        begin
+          @(posedge ring_clk);
+          #2.5;
+          ring_rst_n = 1'b1;
+        end
+        begin
+          repeat (offset) @(posedge ring_clk);
+          #1;
+          manual_frame(64 | node, 8'h01, value, offset >= 4 ? value : -1);
+        end
+      join
+      for (int s = 0; s < 6; s++)
+        setting_close(s, RECOVERY + 40);
+
+      for (int n = 0; n < 9; n++)
+        manual_frame(128 | n, 8'h01, rnd(), offset >= 4 && n == node ? value : 0);
+      manual_frame(64, 8'h01, top_value, top_value);
+      manual_frame(128, 8'h01, rnd(), top_value);
+      manual_frame(64 | bank_node, 8'h01, bank_value, bank_value);
+      manual_frame(128 | bank_node, 8'h01, rnd(), bank_value);
+      wait_ring(14);
+      #1;
+
+      wrong = 0;
+      for (int i = 0; i < manual_expect.size() || i < watch_frames.size(); i++) begin
+        if (i < manual_expect.size() && i < watch_frames.size() && watch_frames[i] == manual_expect[i]
+            && watch_at[i] == manual_expect_at[i])
+          continue;
+        if (wrong == 0)
+          fail($sformatf("ring reset frame on edge %0d to node %0d: frame %0d on ring_out is %06h at ring cycle %0d, expected %06h at %0d",
+                         offset, node, i, i < watch_frames.size() ? watch_frames[i] : -1, i < watch_at.size() ? watch_at[i] : -1,
+                         i < manual_expect.size() ? manual_expect[i] : -1, i < manual_expect_at.size() ? manual_expect_at[i] : -1));
+        wrong++;
+      end
+      if (watch_count != 0)
+        fail("ring_out still in a frame after the ring went quiet");
+      partials = watch_partials - partials;
+      if (partials != 0)
+        result = $sformatf("%0d partial frame(s) on ring_out", partials);
+      else if (wrong != 0)
+        result = $sformatf("%0d frames wrong", wrong);
+      else
+        result = offset >= 4 ? "taken" : "ignored";
+      $display("ring reset frames: first byte on edge %0d, write %02h to node %0d, checks at nodes 0 and %0d: %s", offset,
+               value, node, bank_node, result);
+    end
+    ring_manual = 1'b0;
+    wait_ring(2);
   endtask
 
   // Status registers while the core is held in reset and the ring reset has
@@ -2878,11 +3434,7 @@ module pbm_tb;
       fr_state[i] = 0;
     #1;
     data_salt = rnd();
-    case (test_name)
-      "workload": watchdog = 120000;
-      "idle_host": watchdog = 160000;
-      default: watchdog = 100000;
-    endcase
+    watchdog = test_budget(test_list[0]);
 
     // both resets at power-up, longer than 16 cycles of each clock
     core_rst_n = 1'b0;
@@ -2894,21 +3446,16 @@ module pbm_tb;
     wait_ready();
     wait_core(20);
 
-    case (test_name)
-      "workload": test_workload();
-      "single_queue": test_single_queue();
-      "reuse": test_reuse();
-      "two_class": test_two_class();
-      "hot_bank": test_hot_bank();
-      "idle_host": test_idle_host();
-      "lossless": test_lossless();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "reset_sweep": test_reset_sweep();
-      "registers": test_registers();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[i]) begin
+      int errors_before;
+      errors_before = i == 0 ? 0 : errors;
+      if (i > 0) begin
+        watchdog = cycle + test_budget(test_list[i]);
+        restart();
+      end
+      run_test(test_list[i]);
+      end_of_test(test_list[i], errors_before);
+    end
     finish_run();
   end
 
