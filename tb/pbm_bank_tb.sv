@@ -677,6 +677,30 @@ module pbm_bank_tb;
     @(negedge ring_clk);
     ring_read(8'h01, 8'h00);
     check_status();
+
+    // A frame whose first byte is sampled on the last edge of a ring reset is
+    // dropped whole. Its write would set register 1, and its data byte looks
+    // like a write control byte, so a node that took the rest as a new frame
+    // would send a fragment on and might execute it.
+    @(negedge ring_clk);
+    ring_reset <= 1'b1;
+    repeat (15) begin
+      @(negedge ring_clk);
+    end
+    ring_in_valid <= 1'b1;
+    ring_in_data <= RING_BITS'(8'h40);
+    @(negedge ring_clk);
+    ring_reset <= 1'b0;
+    ring_in_data <= RING_BITS'(8'h01);
+    @(negedge ring_clk);
+    ring_in_data <= RING_BITS'(8'h40);
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    repeat (2) begin
+      @(negedge ring_clk);
+    end
+    ring_read(8'h01, 8'h00);
     traffic(500, 60, 60, 40, 50);
     idle(STAGE_DEPTH + 2);
     check_status();
