@@ -81,8 +81,8 @@
       "+test=hot_bank",
       "+test=idle_host",
       "+test=lossless",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset,core_reset_framing",
+      "+test=ring_reset,ring_reset_frames",
       "+test=reset_sweep",
       "+test=registers",
       "+test=random"
