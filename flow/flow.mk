@@ -99,6 +99,8 @@ $(BANK)/views/pbm_bank.lef: $(BANK)/views/views.hash $(BANK)/6_final.gds
 	$(call run,CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_ss.log)
 	$(call run,CORNERS=typical DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_tt.log)
 	$(call run,CORNERS=fast DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_ff.log)
+	$(call run,VIEW_MODE=func CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_func.log)
+	$(call run,VIEW_MODE=shift CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_shift.log)
 
 bank-synth: $(BANK)/1_synth.v
 bank-floorplan: $(BANK)/2_1_floorplan.odb
@@ -176,6 +178,8 @@ $(TOP)/views/pbm_top.lef: $(TOP)/views/views.hash $(TOP)/6_final.gds
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views CORNERS=slow DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(TOP)/logs/views_ss.log)
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views CORNERS=typical DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(TOP)/logs/views_tt.log)
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views CORNERS=fast DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(TOP)/logs/views_ff.log)
+	$(call run,BANK_VIEWS_DIR=$(BANK)/views VIEW_MODE=func CORNERS=slow DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(TOP)/logs/views_func.log)
+	$(call run,BANK_VIEWS_DIR=$(BANK)/views VIEW_MODE=shift CORNERS=slow DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(TOP)/logs/views_shift.log)
 
 top-groute: $(TOP)/5_1_groute.odb
 top-route: $(TOP)/5_2_route.odb

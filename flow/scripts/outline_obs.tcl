@@ -1,15 +1,19 @@
-# Bank abstract obstructions over the whole outline
+# Abstract obstructions over the outline
 
 # The top is floorplanned with the placed bank's abstract and signed off with
 # the routed bank's view. Obstructions bloated from the shapes differ between
 # the two (1.071 um from the south edge when placed, 0.139 um when routed), so
 # every obstruction covers the outline instead, and both files agree.
-proc cover_outline {lef_file} {
+proc cover_outline {lef_file {boxes {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set outline [format "RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  if {$boxes eq {}} {
+    set boxes [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+  }
+  set outline [join [lmap box $boxes {
+    format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr {$value / double($dbu)} }]
+  }] "\n     "]
 
   set file [open $lef_file]
   set text [read $file]

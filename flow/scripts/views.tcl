@@ -1,5 +1,24 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 
+# hand-off constraints of one mode
+# Each mode's SDC is written from a session of its own with the project's
+# constraints as sign-off reads them: scan_en held by case analysis, the
+# mode's period, and the port budgets resolved to each level's clock pins, so
+# that the file needs nothing outside it.
+if {[info exists ::env(VIEW_MODE)]} {
+  set view_dir $out_dir/views
+  file mkdir $view_dir
+  read_db $::env(IN_ODB)
+  set_flow_rc
+  read_spef $out_dir/6_final.spef
+  set ::clock_tree_built 1
+  set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+  read_sdc $::env(FLOW_DIR)/sdc/$design.sdc
+  write_sdc -no_timestamp $view_dir/${design}_$::env(VIEW_MODE).sdc
+  puts "views: $view_dir/${design}_$::env(VIEW_MODE).sdc"
+  exit
+}
+
 # One corner per session (CORNERS), because with several loaded the fast view took the
 # slow corner's clock to output.
 set corner [lindex $flow_corners 0]
@@ -39,12 +58,30 @@ close $insertion
 # The abstract, netlist, parasitics and constraints are written once, with the slow corner.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  source $::env(FLOW_DIR)/scripts/outline_obs.tcl
   if {$design eq "pbm_bank"} {
-    source $::env(FLOW_DIR)/scripts/outline_obs.tcl
     cover_outline $view_dir/$design.lef
+  } else {
+    # The top's die is the bounding box of an L, and the kit has no overlap
+    # layer, so the obstructions cover the L and leave the notch free.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set notch {}
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set notch $box
+      }
+    }
+    if {$notch eq {}} {
+      error "views: no notch blockage at the die's north-east corner"
+    }
+    cover_outline $view_dir/$design.lef [list \
+      [list [$die xMin] [$die yMin] [$die xMax] [$notch yMin]] \
+      [list [$die xMin] [$notch yMin] [$notch xMin] [$die yMax]]]
   }
   file copy -force $out_dir/6_final.v $view_dir/$design.v
+  # The kit has one set of RC rules, so one extraction serves every corner.
   file copy -force $out_dir/6_final.spef $view_dir/$design.spef
-  write_sdc -no_timestamp $view_dir/$design.sdc
 }
 puts "views: $view_dir/${design}_$tag.lib"
