@@ -21,7 +21,7 @@ PYTHON_EXE ?= python3
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE bumps bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract top-congestion
+.PHONY: FORCE bumps bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract top-congestion top-ir-map
 
 # Each stage has a hash of its inputs' contents and its settings. The file is
 # rewritten only when the hash changes, so make redoes a stage on a change of
@@ -198,6 +198,11 @@ top-abstract: $(BANK_VIEWS)/pbm_bank.lef
 # Supply sources for the top's drop analysis, committed as signoff/pbm_top.bumps.toml
 bumps: $(TOP)/2_2_pdn.odb
 	IN_ODB=$(TOP)/2_2_pdn.odb BUMPS_OUT=signoff/pbm_top.bumps.toml $(OPENROAD) $(FLOW_DIR)/scripts/bumps.tcl
+
+# Static IR drop map of the top from its sign-off run, for runs/: make top-ir-map
+top-ir-map:
+	$(PYTHON_EXE) $(FLOW_DIR)/ir_map.py $(BUILD)/signoff/pbm_top/ir $(BUILD)/signoff/pbm_top/ir_map.png \
+	  --def $(BUILD)/signoff/pbm_top/layout/final.def --lef $(BANK)/views/pbm_bank.lef
 
 # Routing congestion map of a placed or routed top, for runs/: make top-congestion [MAP_ODB=...]
 MAP_ODB ?= $(TOP)/3_place.odb
