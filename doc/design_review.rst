@@ -141,6 +141,19 @@ covers it.
      - For lossless classes the dynamic threshold only raises XOFF. Their
        first cells are admitted on F >= P alone.
      - ``lossless``
+   * - R3
+     - The top's drop analysis loads each bank with the SRAMs' 31 mW alone,
+       which leaves out the bank's cells and clock and understates the drop
+       at the bank's supply pins.
+     - medium
+     - None needed. Sign-off takes a hardened bank's power from the bank's
+       own sign-off run (the ``report`` of ``pbm_bank`` in the top's
+       sign-off configuration), which is the workload run's whole power of
+       the bank, 52.22 mW: cells, clock and SRAMs. The top's analysis then
+       draws 469.1 mW in all, eight banks at 52.22 mW and 51.37 mW of the
+       top's own cells.
+     - the top's sign-off run, ir check (``top_r12_route``): each bank at
+       0.0522 W in the analysis script, recorded in ``top_r13_route``
    * - R4
      - A core reset in mid-packet joins the packet's first part and the
        next packet at a host.
