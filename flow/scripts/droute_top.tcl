@@ -20,6 +20,9 @@ set_thread_count 12
 # has run for hours with thousands of violations whose places were unknown.
 set_routing_layers -signal $route_layers -clock $clock_route_layers
 detailed_route -output_drc $out_dir/reports/5_2_route_drc.rpt -drc_report_iter_step 2 -droute_end_iter 12 -verbose 1 -or_seed 1
+# The route is saved before the tree's wiring is rewritten: an error there
+# once ended the session in a crash and took 80 minutes of routing with it.
+save_stage 5_2_route_wires
 source $::env(FLOW_DIR)/scripts/htree_wires.tcl
 save_stage 5_2_route
 

@@ -37,6 +37,37 @@ proc pin_node {graph boxes} {
   return {}
 }
 
+# wire widths
+# Each layer's wires have one width, the most common among the tree's boxes.
+# A box of any other width is a patch: the rectangle over two neighbouring
+# stacks in a row of pads, which joins them on M5 and M6.
+set width_counts {}
+foreach net $htree_nets {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        set width [expr {min([$sbox xMax] - [$sbox xMin], [$sbox yMax] - [$sbox yMin])}]
+        dict incr width_counts "[[$sbox getTechLayer] getName] $width"
+      }
+    }
+  }
+}
+set wire_width_of {}
+dict for {key count} $width_counts {
+  lassign $key layer width
+  if {![dict exists $wire_width_of $layer] || $count > [lindex [dict get $wire_width_of $layer] 1]} {
+    dict set wire_width_of $layer [list $width $count]
+  }
+}
+
+# node sets joined through the edges so far, for the patches
+proc component {parents node} {
+  while {[dict get $parents $node] ne $node} {
+    set node [dict get $parents $node]
+  }
+  return $node
+}
+
 # shape graph and checks
 # Nodes are "layer x y" points and edges are the wire pieces and vias between
 # them. Every net is checked before any is changed.
@@ -50,6 +81,8 @@ foreach net $htree_nets {
   }
   set graph {}
   set edges {}
+  set patches {}
+  set net_widths {}
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
@@ -65,13 +98,18 @@ foreach net $htree_nets {
         dict set tree_boxes "$layer $box" 1
         lassign $box x1 y1 x2 y2
         set width [expr {min($x2 - $x1, $y2 - $y1)}]
+        set length [expr {max($x2 - $x1, $y2 - $y1)}]
+        if {$width != [lindex [dict get $wire_width_of $layer] 0] && $length < 3 * $width} {
+          lappend patches [list $layer $box]
+          continue
+        }
         if {$x2 - $x1 == $y2 - $y1 || $width % 2} {
           error "htree_wires: $name has a $layer box $box that is not a centre-line wire"
         }
-        if {[dict exists $widths $layer] && [dict get $widths $layer] != $width} {
-          error "htree_wires: $name has a $layer box $box of width $width, the tree's other $layer wires are [dict get $widths $layer]"
+        if {[dict exists $net_widths $layer] && [dict get $net_widths $layer] != $width} {
+          error "htree_wires: $name has a $layer box $box of width $width, its other $layer wires are [dict get $net_widths $layer]"
         }
-        dict set widths $layer $width
+        dict set net_widths $layer $width
         set half [expr {$width / 2}]
         if {$x2 - $x1 > $y2 - $y1} {
           set edge [list wire $layer "$layer [expr {$x1 + $half}] [expr {$y1 + $half}]" "$layer [expr {$x2 - $half}] [expr {$y1 + $half}]"]
@@ -83,6 +121,51 @@ foreach net $htree_nets {
         dict lappend graph $end [llength $edges]
       }
       lappend edges $edge
+    }
+  }
+
+  # patches
+  # A patch joins every node of its layer that it covers. Where two of them
+  # are not yet joined through wires and vias, the patch is an edge between
+  # them (a link). Each patch is drawn at the first node it covers.
+  set parents {}
+  foreach node [dict keys $graph] {
+    dict set parents $node $node
+  }
+  foreach edge $edges {
+    set a [component $parents [lindex $edge 2]]
+    set b [component $parents [lindex $edge 3]]
+    if {$a ne $b} {
+      dict set parents $a $b
+    }
+  }
+  set patch_at {}
+  foreach patch $patches {
+    lassign $patch layer box
+    lassign $box x1 y1 x2 y2
+    set covered {}
+    foreach node [dict keys $graph] {
+      lassign $node node_layer x y
+      if {$node_layer eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        lappend covered $node
+      }
+    }
+    if {[llength $covered] == 0} {
+      error "htree_wires: $name has a $layer patch $box over no point of its wires"
+    }
+    set first [lindex $covered 0]
+    dict lappend patch_at $first $box
+    foreach node [lrange $covered 1 end] {
+      set a [component $parents $first]
+      set b [component $parents $node]
+      if {$a ne $b} {
+        dict set parents $a $b
+        set edge [list link $layer $first $node]
+        foreach end [list $first $node] {
+          dict lappend graph $end [llength $edges]
+        }
+        lappend edges $edge
+      }
     }
   }
 
@@ -148,34 +231,57 @@ foreach net $htree_nets {
   if {[llength $edges] != [dict size $graph] - 1} {
     error "htree_wires: $name has a loop or a doubled shape ([llength $edges] shapes on [dict size $graph] points)"
   }
-  dict set plans $net [list $graph $edges $terms $root]
+  dict set plans $net [list $graph $edges $terms $root $patch_at]
+  dict set widths $net $net_widths
 }
 
-# wide-wire rule
-set wire_rule [$block findNonDefaultRule HTREE_WIRE]
-if {$wire_rule eq "NULL"} {
-  set wire_rule [odb::dbTechNonDefaultRule_create $block HTREE_WIRE]
+# wide-wire rules
+# The tree's nets share one rule at the common widths. A net with a wire of
+# another width (core_clk's line from its pin, at the pin's width) gets a rule
+# of its own. The rules also name the via stacks' lower layers at their
+# default width: a net's rule covers all of its wiring, and a DEF reader
+# rejects a rule that lacks a layer the net uses, as sign-off's routing check
+# did on M1 to M5.
+set common {}
+dict for {layer item} $wire_width_of {
+  dict set common $layer [lindex $item 0]
 }
-dict for {layer width} $widths {
-  set tech_layer [$tech findLayer $layer]
-  set rule [$wire_rule getLayerRule $tech_layer]
-  if {$rule eq "NULL"} {
-    set rule [odb::dbTechLayerRule_create $wire_rule $tech_layer]
+set rules {}
+set rule_of {}
+foreach net [concat [list {}] $htree_nets] {
+  set layer_widths $common
+  if {$net ne {}} {
+    set layer_widths [dict merge $layer_widths [dict get $widths $net]]
   }
-  $rule setWidth $width
-  $rule setSpacing [$tech_layer getSpacing $width]
-}
-
-# The rule must also name the via stacks' lower layers at their default width.
-# A net's rule covers all of its wiring, and a DEF reader rejects a rule that
-# lacks a layer the net uses, as sign-off's routing check did on M1 to M5.
-foreach tech_layer [$tech getLayers] {
-  if {[$tech_layer getType] ne "ROUTING" || [$wire_rule getLayerRule $tech_layer] ne "NULL"} {
-    continue
+  set key [lsort -stride 2 $layer_widths]
+  if {![dict exists $rules $key]} {
+    set rule_name [expr {[dict size $rules] == 0 ? "HTREE_WIRE" : "HTREE_WIRE_[dict size $rules]"}]
+    set wire_rule [$block findNonDefaultRule $rule_name]
+    if {$wire_rule eq "NULL"} {
+      set wire_rule [odb::dbTechNonDefaultRule_create $block $rule_name]
+    }
+    dict for {layer width} $layer_widths {
+      set tech_layer [$tech findLayer $layer]
+      set rule [$wire_rule getLayerRule $tech_layer]
+      if {$rule eq "NULL"} {
+        set rule [odb::dbTechLayerRule_create $wire_rule $tech_layer]
+      }
+      $rule setWidth $width
+      $rule setSpacing [$tech_layer getSpacing $width]
+    }
+    foreach tech_layer [$tech getLayers] {
+      if {[$tech_layer getType] ne "ROUTING" || [$wire_rule getLayerRule $tech_layer] ne "NULL"} {
+        continue
+      }
+      set rule [odb::dbTechLayerRule_create $wire_rule $tech_layer]
+      $rule setWidth [$tech_layer getWidth]
+      $rule setSpacing [$tech_layer getSpacing]
+    }
+    dict set rules $key $wire_rule
   }
-  set rule [odb::dbTechLayerRule_create $wire_rule $tech_layer]
-  $rule setWidth [$tech_layer getWidth]
-  $rule setSpacing [$tech_layer getSpacing]
+  if {$net ne {}} {
+    dict set rule_of $net [dict get $rules $key]
+  }
 }
 
 # encoding
@@ -183,11 +289,19 @@ foreach tech_layer [$tech getLayers] {
 # junction on a via is taken on the via's exit layer, which is the layer the
 # walk has just reached.
 proc add_terms {node} {
-  global encoder terms
+  global encoder terms patch_at
   if {[dict exists $terms $node]} {
     foreach term [dict get $terms $node] {
       lassign $term kind object
       $encoder add$kind $object
+    }
+  }
+  # patches, relative to the node
+  if {[dict exists $patch_at $node]} {
+    lassign $node layer x y
+    foreach box [dict get $patch_at $node] {
+      lassign $box x1 y1 x2 y2
+      $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
     }
   }
 }
@@ -213,6 +327,17 @@ proc walk_tree {node junction from} {
     incr branch
     if {$kind eq "via"} {
       set next_junction [$encoder addTechVia $item]
+    } elseif {$kind eq "link"} {
+      # The patch drawn at one end carries the link, so the path starts
+      # again at the other end.
+      set layer [$tech findLayer $item]
+      if {$rule eq "NULL"} {
+        $encoder newPath $layer FIXED
+      } else {
+        $encoder newPath $layer FIXED $rule
+      }
+      set path_rule $rule
+      set next_junction [$encoder addPoint {*}[lrange $next 1 2]]
     } else {
       set next_junction [$encoder addPoint {*}[lrange $next 1 2]]
     }
@@ -224,7 +349,8 @@ proc walk_tree {node junction from} {
 
 set encoder [odb::dbWireEncoder]
 foreach net $htree_nets {
-  lassign [dict get $plans $net] graph edges terms root
+  lassign [dict get $plans $net] graph edges terms root patch_at
+  set wire_rule [dict get $rule_of $net]
   $encoder begin [odb::dbWire_create $net]
   set root_layer [$tech findLayer [lindex $root 0]]
   set path_rule [$wire_rule getLayerRule $root_layer]
@@ -248,7 +374,7 @@ foreach net $htree_nets {
   $net clearSpecial
   $net setNonDefaultRule $wire_rule
 }
-puts "htree_wires: [llength $htree_nets] nets moved to routed wiring under rule [$wire_rule getName]"
+puts "htree_wires: [llength $htree_nets] nets moved to routed wiring under [dict size $rules] rules ([join [lmap rule [dict values $rules] { $rule getName }] {, }])"
 
 # keep-outs
 # The tree stage put an obstruction one wire width wider than each M6 and M7
@@ -257,7 +383,7 @@ puts "htree_wires: [llength $htree_nets] nets moved to routed wiring under rule 
 # database (sign-off's routing check) takes a wire over an obstruction as a
 # short. They are found as exactly those boxes; the floorplan's own
 # obstructions stay.
-set margin [expr {[dict get $widths M6]}]
+set margin [lindex [dict get $wire_width_of M6] 0]
 set removed 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
