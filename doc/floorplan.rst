@@ -436,7 +436,7 @@ had packed them on M6 alone at its minimum spacing, in 68 um at the north end
 of the spine and above it, and the global route overflowed at that corner of
 bank 3 (3,760 of the 9,800 overflow on placement E, run ``top_r6_route``).
 
-On the south edge ``core_clk`` sits under the clock pin of bank 1 (x = 239.63
+On the south edge ``core_clk`` sits under the clock pin of bank 1 (x = 237.65
 um, the middle of the die) on M7, the other clock and the resets just west of
 it, and the ring and scan ports just east of it.
 
@@ -455,13 +455,27 @@ Power grid
 
 The top's rows have M1 and M2 rails and M5 straps like the bank's (0.12 um
 pairs every 5.4 um), because M2 and M8 run the same way and cannot meet in a
-stack. M8 and M9 carry a mesh of 1.6 um straps in VDD and VSS pairs every
-25 um over the whole die, with the M9 straps as the top's supply pins. The
-mesh reaches the M5 straps of the top and the M5 supply pins of every bank
-through stacked vias. Every stack uses a 0.114 um cut pitch, the larger of the
-kit's two known limits (0.078 um for V6 and 0.114 um for V8). The H-tree's
-obstructions are lifted while the grid is built and put back after it, so
-supply stacks also stand inside the reserved route.
+stack. M8 carries 1.6 um straps in VDD and VSS pairs every 25 um over the
+whole die, with one more pair inside each edge of the spine, and M9 carries
+1.8 um straps four times as dense (each net every 6.25 um), which are the
+top's supply pins. The M8 straps reach the top's own M5 straps through stacks
+of five rows of cuts at a 0.114 um pitch, the larger of the kit's two known
+limits (0.078 um for V6 and 0.114 um for V8).
+
+Each bank has M8 straps of its own, 0.6 um wide on a 3.2 um pitch, with the
+VDD and VSS pair nearest its pins' centre line 0.8 um either side of it, and
+a stack of eight rows of cuts at 0.078 um (0.6 um pads, under the deck's
+0.64 um maximum M6 width) at every crossing with the bank's M5 supply pins.
+Sign-off's drop analysis draws a bank's current from the centre of each of its
+27 M5 pins. With the mesh alone every 25 um, the current ran 10 to 15 um along
+a 0.12 um pin to the nearest stack, which was about half of the 111 mV that
+``top_r12_route`` read at every bank (run ``top_r13_route``). The H-tree's
+obstructions are lifted while the grid is built and put back after it, except
+over the banks, so the bank straps under the trunk get no stacks there.
+Afterwards the script removes the M8 to M9 vias whose cut overhangs the end of
+a bank strap and the stacks that the spine's edge straps put inside the tree's
+risers, and closes the 0.997 um gaps that pdngen leaves between a core strap
+and a bank strap of one net (the deck wants 1 um).
 
 Scan
 ~~~~
@@ -565,7 +579,13 @@ The drawn nets are timed with their own RC trees, written as SPEF from the
 shapes with the kit's M6 and M7 values per um. The resistance is the minimum
 width's, not a third of it, because the kit's extraction rules know only the
 minimum width of M6 and M7, so the extractor reads a wide wire at the minimum
-width's resistance. The estimator skips special nets, and
+width's resistance. The capacitance is 0.744 of the kit's per-um figure. The
+kit's figure counts neighbours at minimum spacing, while the tree keeps double
+spacing to every wire, and the extraction of the routed top (run
+``top_r12_route``) gave the tree's long nets 0.70 to 0.77 of the model's
+capacitance and resistance within 3% of it. With the full figure the model put
+the long branches late by up to 40 ps, so the stage padded the short ones too
+much, and bank 6 came out earliest on the extracted route. The estimator skips special nets, and
 ``read_spef`` drops every estimated net, so the tree stage and the global
 route write the estimate out for each corner, add the tree's nets to it and
 read the whole back (``flow/scripts/htree_parasitics.tcl``). Before this, the
@@ -626,25 +646,62 @@ Bank 6, on the longest branch, still ends with one pad, because the second
 round's pads put banks 1 and 4 slightly past it. The pads are set at SS, and
 since every path is mostly cell delay, the taps stay matched at FF.
 
+The pads are whole buffers of about 12 to 18 ps, and the model is not the
+extractor, so the taps are trimmed once more on the routed top. The ECO
+(``flow/scripts/eco_top.tcl``) reads the extracted route, times every tap at
+SS, and swaps the threshold voltage of the tree's own cells: a cell above the
+latest tap and not above the earliest goes one step faster, or one above the
+earliest and not the latest one step slower, whichever narrows the spread
+most, until the spread is under 6 ps or no swap helps. R, L and SL cells of
+one size share their footprint and pins, so no drawn wire moves. On the route
+of ``top_r12_route`` eight swaps took the extracted spread at SS from 40.0 to
+4.6 ps, with setup and hold unchanged.
+
 Top registers
 ~~~~~~~~~~~~~
 
-The ninth branch carries the scan flops, the synchronizers, the lockup
-latches and the clock gates of the queue manager's sub-lists.
-``clock_tree_synthesis -clk_nets`` gets the branch's net, every gate's output
-net and ``ring_clk``, because the builder makes a tree only for listed nets
-and would buffer the H-tree again without the list. The top's registers
-should see the clock when the banks' registers do, that is at the tap's
-arrival plus the bank's own insertion delay. The stage therefore adds
-``BUFx4f`` pads between the first-level buffer and the register tree until the
-mean arrivals agree within half a pad.
+The ninth branch carries the top's registers: the scan flops, the
+synchronizers, the lockup latches and the clock gates. They should see the
+clock when the banks' registers do, that is at the tap's arrival plus the
+bank's own insertion delay, and every port register must lie within 51 ps of
+the level's mean.
 
-On the first placement the register tree alone put the top's 9,774 registers
-at 256 to 350 ps (SS, late), and 11 pads moved them to 451 to 544 ps with a
-mean of 478 ps, against 480 ps for the banks' registers. The 93 ps spread is
-the register tree's own. The tree builder balances the 324 gated nets only
-coarsely against the free branch, but we have not yet measured how much of
-the spread that accounts for.
+One tree from the spine's centre did not manage that. On placement N it put
+the top's 10,251 registers at 514 to 680 ps (SS, late), with the free
+registers at 564 to 592 ps, the gated ones at 529 to 627 ps and the tail
+registers at 525 to 556 ps (10th to 90th percentile). The egress output
+registers, behind one gate at the east edge, came at 662 ps, and that gate is
+what broke sign-off's port window (run ``top_r12_route``). The branch now
+feeds several roots, each with a tree of its own:
+
+.. list-table:: Roots on the ninth branch
+   :header-rows: 1
+
+   * - Root
+     - Registers
+   * - ``htree_top_west``, ``htree_top_centre``, ``htree_top_east``
+     - the free registers and the clock gates of 64 registers or fewer, by
+       the third of the die that they stand in; each root stands at the
+       middle of its registers, a gate weighing as many as it clocks
+   * - each clock gate of more than 64 registers
+     - its own registers (the ingress stage and launch gates, the merge gate
+       and the egress output gate, about 550 each)
+
+The stage first moves any clock gate that the placer left more than 20 um from
+its registers to their middle. ``clock_tree_synthesis -clk_nets`` then gets the
+roots' nets, every gate's output net and ``ring_clk``, because the builder
+makes a tree only for listed nets and would buffer the H-tree again without
+the list. Each root is then padded like the H-tree's groups, with ``BUFx4f``
+pads ahead of it, until the mean of its registers lies within a pad of the
+banks' mean (tap plus bank insertion). Pads are never taken out, so each round
+adds only whole pads that stay under the target, starting from 20 ps a pad.
+
+On placement N (a scratch tree stage, run ``top_r13_route``) the egress output
+registers came to 553 to 562 ps and the bulk of the top's registers to 530 to
+606 ps. Two weaknesses remain there. The 46 free registers of the east third
+spread from 497 to 674 ps under their one root, and that trial's pad estimate
+of 15 ps put the three gates of the ingress and merge 27 to 30 ps past the
+target (now 20 ps a pad).
 
 The tail pointers of the queue manager's 160 sub-lists (``tail_store``, eleven
 registers behind each ``u_tail_gate``) are placed by bit, so every sub-list's
@@ -654,9 +711,11 @@ its group's centre and puts the gated tree's buffers there too. On placement L,
 106 of the gates and 225 ``BUFx12f`` buffers stood in a 10 x 30 um strip at the
 hub's east edge, and the detailed route left 438 of its 506 violations in that
 strip (run ``top_r10_route``). The tree stage therefore places the tail gates
-in a 16 x 10 grid of slots over the middle 90% of the storage, holds them there
-while the tree is built, and gives them no tree of their own. Each gate is an
-``ICGx3``, which drives its eleven registers with the pin slew under the limit.
+in a 16 x 10 grid of slots over the middle 90% of the storage and holds them
+there while the tree is built. Each gate is an ``ICGx3``. Without a tree of its
+own the gate drove its eleven registers at up to 280.5 ps of clock slew at TT,
+against sign-off's 60 ps (run ``top_r12_route``), so each gate's net now gets
+a small tree.
 On placement L this left 731 cells in the strip against 1,011, and the global
 route's overflow fell from 1,111 to 707 (run ``top_r11_eco``, a scratch tree
 and global route). Gathering each sub-list's registers instead (placement M)
@@ -664,9 +723,32 @@ did spread the centres, but it scattered the eleven write and read bit nets
 over the storage and the global route's overflow rose from 1,111 to 2,730 (run
 ``top_r11_eco``).
 
-The bank's insertion is 250 ps at SS and 150 ps at FF for now, set at the top
-of ``flow/scripts/cts_top.tcl``. The budget views time a bank at its clock pin,
-so the stage reads copies of them shifted by that delay (setup earlier, hold
-and clock to output later), and repairs hold against the shifted copies. Once
-the bank's views are written from its routed database they carry the bank's
-own clock latency, and the shift must then be zero.
+The bank's insertion comes from the routed bank's views, which write the mean
+arrival at its registers from its clock pin for each corner (226.5 ps at SS and
+139.6 ps at FF for the bank of ``top_r12_route``). Before the bank is routed,
+the stage takes 250 ps at SS and 150 ps at FF and reads copies of the budget
+views shifted by that delay (setup earlier, hold and clock to output later),
+since those views time a bank at its clock pin.
+
+.. list-table:: Insertion budget at SS (ps, from the ``core_clk`` pin)
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - Measured
+   * - root to tap
+     - 330
+     - 320.6 to 325.2 after the tap trim (run ``top_r12_route``'s route)
+   * - tap to bank register (bank's own tree)
+     - 230
+     - 226.5 mean (bank views of ``top_r12_route``)
+   * - ninth branch to top register
+     - matched to the banks' mean, within 40 either side
+     - see above
+   * - latest register
+     - 600
+     - 727.6 flat (run ``top_r12_route``)
+
+The budget leaves 40 ps either side of the banks' mean of about 555 ps for
+the spread of every level's own tree, which is also what the 100 ps flop skew
+allows.
