@@ -21,7 +21,7 @@ PYTHON_EXE ?= python3
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE bumps bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract top-congestion top-ir-map
+.PHONY: FORCE bumps bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-tree bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract top-congestion top-ir-map
 
 # Each stage has a hash of its inputs' contents and its settings. The file is
 # rewritten only when the hash changes, so make redoes a stage on a change of
@@ -102,6 +102,13 @@ $(BANK)/views/pbm_bank.lef: $(BANK)/views/views.hash $(BANK)/6_final.gds
 	$(call run,VIEW_MODE=func CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_func.log)
 	$(call run,VIEW_MODE=shift CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_shift.log)
 
+# the bank's own clock tree from its clock pin, on the final database at SS and FF
+$(eval $(call stamp,$(BANK)/6_clock_tree,$(BANK)/6_final.hash $(COMMON) $(FLOW_DIR)/scripts/tree_report.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,))
+$(BANK)/reports/6_clock_tree.rpt: $(BANK)/6_clock_tree.hash $(BANK)/6_final.gds
+	$(call run,CORNERS=slow SPEF=$(BANK)/6_final.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/tree_report.tcl,$(BANK)/logs/6_clock_tree_ss.log)
+	$(call run,CORNERS=fast SPEF=$(BANK)/6_final.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/tree_report.tcl,$(BANK)/logs/6_clock_tree_ff.log)
+	cat $(BANK)/reports/6_clock_tree_ss.rpt $(BANK)/reports/6_clock_tree_ff.rpt > $@
+
 bank-synth: $(BANK)/1_synth.v
 bank-floorplan: $(BANK)/2_1_floorplan.odb
 bank-pdn: $(BANK)/2_2_pdn.odb
@@ -113,7 +120,8 @@ bank-cts: $(BANK)/4_cts.odb
 bank-route: $(BANK)/5_2_route.odb
 bank-eco: $(BANK)/5_3_eco.odb
 bank-final: $(BANK)/6_final.gds
-bank-views: $(BANK)/views/pbm_bank.lef
+bank-views: $(BANK)/views/pbm_bank.lef $(BANK)/reports/6_clock_tree.rpt
+bank-tree: $(BANK)/reports/6_clock_tree.rpt
 
 # top
 $(eval $(call stamp,$(TOP)/1_synth,$(TOP_RTL) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/kit.tcl $(FLOW_DIR)/config/pbm_top.tcl,$(TOP_RTL)))

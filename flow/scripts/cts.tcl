@@ -113,6 +113,109 @@ detailed_placement
 set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
+
+# gated branches
+# The builder hangs the clock gates on a tree of their own and balances it on its
+# own estimate. On an earlier routed bank the staging FIFO's gated registers came out
+# 1 to 9 ps (cell slots) and 14 to 16 ps (link slots) ahead of the free ones at SS,
+# and every path from them into an SRAM's 50 ps hold window needed that much more
+# delay. Each gate gets the delay buffer, if any, that brings its registers' mean
+# arrival (SS, placement estimate) closest to the free registers'.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+set clock_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_gates]
+proc branch_means {} {
+  global clock_gates
+  set gate_of [dict create]
+  foreach gate $clock_gates {
+    foreach net [free_tree_nets [[$gate findITerm GCLK] getNet]] {
+      dict set gate_of [$net getName] [$gate getName]
+    }
+  }
+  set sums [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master] || [string match fakeram* $master]} {
+      continue
+    }
+    set branch free
+    if {[dict exists $gate_of [[$iterm getNet] getName]]} {
+      set branch [dict get $gate_of [[$iterm getNet] getName]]
+    }
+    dict lappend sums $branch [get_property $pin arrival_max_rise]
+  }
+  set means [dict create]
+  dict for {branch values} $sums {
+    dict set means $branch [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+proc gate_offset {gate} {
+  estimate_parasitics -placement
+  set means [branch_means]
+  return [expr {[dict get $means [$gate getName]] - [dict get $means free]}]
+}
+proc insert_delay {gate master} {
+  set block [ord::get_db_block]
+  set clock_pin [$gate findITerm CLK]
+  set parent [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block $master gate_delay_$::gate_delays]
+  set net [odb::dbNet_create $block gate_delay_net_$::gate_delays]
+  incr ::gate_delays
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+proc remove_delay {gate buffer} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set parent [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $clock_pin connect $parent
+}
+set gate_delays 0
+set delay_cells [lmap size {BUFx2 BUFx3 BUFx4f BUFx6f} { [ord::get_db] findMaster ${size}_ASAP7_75t_$flop_vt }]
+foreach gate $clock_gates {
+  set offset [gate_offset $gate]
+  set start $offset
+  set added 0
+  for {set step 0} {$step < 3} {incr step} {
+    set best ""
+    set best_offset $offset
+    foreach master $delay_cells {
+      set buffer [insert_delay $gate $master]
+      set trial [gate_offset $gate]
+      remove_delay $gate $buffer
+      if {abs($trial) < abs($best_offset) - 1.0} {
+        set best $master
+        set best_offset $trial
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    insert_delay $gate $best
+    set offset $best_offset
+    incr added
+  }
+  puts [format "cts: %s %+.1f ps against the free registers, %+.1f ps with %d delay buffers added" \
+    [$gate getName] $start $offset $added]
+}
+detailed_placement
+estimate_parasitics -placement
 tee -file $report {report_clock_skew -digits 1}
 tee -append -file $report {report_clock_latency -digits 1}
 

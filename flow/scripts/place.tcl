@@ -37,7 +37,9 @@ proc lift_out_of_blockages {} {
 }
 
 # global placement
-global_placement -timing_driven -routability_driven -skip_io -density $place_density
+# The ports are placed by the floorplan, and -skip_io would turn the timing-driven
+# mode off, so global placement sees them.
+global_placement -timing_driven -routability_driven -density $place_density
 lift_out_of_blockages
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
@@ -46,6 +48,27 @@ source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 # staging selects. Without it, slew repair chained buffers along each net's Steiner tree.
 estimate_parasitics -placement
 buffer_ports
+
+# input port buffers sized for their nets
+# BUFx2 port buffers on the index and valid inputs (12 to 34 fF) reached 471 ps of slew
+# at SS once their nets grew in the ECO. Those get a BUFx6f (50 ps into 23 fF at SS).
+# The data inputs (4 to 10 fF) keep the BUFx2. A BUFx6f on every input left 3,013
+# endpoints under the tree stage's hold margin, against 1,900 with this split.
+estimate_parasitics -placement
+set port_buffer_limit 12.0
+set sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^input\d+$} [$inst getName]] || ![string match BUFx2_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set load [get_nets -of_objects [get_pins [$inst getName]/Y]]
+  if {[$load capacitance [sta::cmd_scene] max] * 1e15 > $port_buffer_limit} {
+    replace_cell [$inst getName] BUFx6f_ASAP7_75t_$flop_vt
+    incr sized
+  }
+}
+puts "place: $sized input port buffers sized to BUFx6f"
+estimate_parasitics -placement
 repair_design
 lift_out_of_blockages
 detailed_placement
