@@ -236,9 +236,24 @@ The worst setup path runs from ``free_index[5]`` to
 ``u_free_list.free_map[192]`` (+14.2 ps at SS, func), the worst hold path from
 ``core_reset`` to ``free_count[3]`` (+10.0 ps at FF, both modes), and the worst
 slew is 293.6 ps at ``rd_data[26]``'s SE pin at SS. The synthesis count changed
-with the ring node's RTL at fde16c7. This run changed neither
-``signoff/pending`` nor ``runs/signoff.csv``, so SIGNOFF PASS is not shown yet.
-It needs the two rows removed and the figures recorded.
+with the ring node's RTL at fde16c7.
+
+With the two rows removed from ``signoff/pending``, ``signoff run
+signoff/pbm_bank.toml --record -j 4`` ran again on the same build, from a
+worktree of commit 4980425 whose ``build`` is this build folder (the stage
+hashes there matched, so no stage was due)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pbm_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check reads the locked limits from outside the project and had none
+in that worktree, so it was not applicable there. The same limits file passed
+the lock check in the project's own checkout this session. The flow's own
+build folder still holds the bank of bank_r6_route, on which the top of
+top_r13_route was built.
 
 .. list-table:: Sign-off, before and after
    :header-rows: 1
