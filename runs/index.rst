@@ -314,6 +314,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 0 at global route
      - 0 after detailed route; ECO route not finished
      - 9,233 (55%, global route)
+   * - `bank_r8_route <bank_r8_route.rst>`_
+     - pbm_bank
+     - 6_final and views by make (THREADS=4, a build folder of its own), then a recorded full sign-off run: SIGNOFF PASS
+     - -14.0 (global route), +14.9 (extracted route before the ECO), +14.2 (sign-off, SS)
+     - 0.00 (sign-off)
+     - -3.0 (global route), -7.2 (extracted route before the ECO), +10.0 (sign-off, FF)
+     - 0 at global route
+     - 0 after the ECO's route; DRC and LVS pass
+     - 9,293 (55%, final)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
