@@ -64,6 +64,13 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/5_1_congestion_second.rpt
 check_placement
 
+# Access points are taken again once repair has resized and added cells. Both
+# detailed routes of top_r13_route, on a global route repaired after the first
+# pin_access, reached 13 violations and then aborted with a double free in
+# dbITerm::setAccessPoint, while writing the access points back to the
+# database.
+pin_access
+
 # reports
 refresh_parasitics global_routing
 tee -append -file $report {report_worst_slack -max -digits 1}
