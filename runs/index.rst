@@ -323,6 +323,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 0 at global route
      - 0 after the ECO's route; DRC and LVS pass
      - 9,293 (55%, final)
+   * - `top_r13_route <top_r13_route.rst>`_
+     - pbm_top
+     - 5_1_groute; both detailed routes aborted at their end (13 violations left), no routed database
+     - -21.4 (tree), -42.0 (global route, after two repair rounds)
+     - -0.16 (tree), -0.42 (global route)
+     - 0.0 (tree), -4.5 (global route)
+     - 579
+     - 13 router violations before the abort
+     - 153,116 (63%, with banks, global route)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
