@@ -80,3 +80,21 @@ budgets-derive:
 	@test -n "$(BUDGET_RUN)" || { echo "FAIL: budgets derivation: set BUDGET_RUN to the top's run"; exit 1; }
 	python3 checks/budgets.py --sdc $(BUDGET_SDC) --derive flow/sdc/pbm_bank_budgets.tcl --run $(BUDGET_RUN) \
 	  --runs $(foreach run,slow_func fast_func slow_shift fast_shift,$(FLAT)/$(run)) --report $(CHECKS_OUT)/budgets_derive.rpt
+
+# Known timing risks, flat with parasitics, one session per corner and mode.
+# The script reports figures and fails only when it cannot measure them.
+# RISK_RUN names the top's run in the reports.
+RISK_RUN ?=
+.PHONY: check-risks
+check-risks:
+	@status=0; mkdir -p $(CHECKS_OUT)/risks; \
+	for run in slow_func fast_func slow_shift fast_shift; do \
+	  corner=$${run%_*}; mode=$${run#*_}; out=$(CHECKS_OUT)/risks/$$run; \
+	  rm -f $$out.rpt $$out.log; \
+	  FLOW_DIR=flow THREADS=$(THREADS) CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_REPORT=$$out.rpt CHECK_RUN="$(RISK_RUN)" \
+	  CHECK_TOP_NETLIST=$(TOP_NETLIST) CHECK_BANK_NETLIST=$(BANK_NETLIST) CHECK_TOP_SDC=flow/sdc/pbm_top.sdc \
+	  CHECK_TOP_SPEF=$(TOP_SPEF) CHECK_BANK_SPEF=$(BANK_SPEF) \
+	  timeout $(CHECK_TIMEOUT) sta -no_init -exit checks/risks.tcl > $$out.log 2>&1 || status=1; \
+	  grep -E '^(DONE|FAIL)' $$out.log || { echo "FAIL: risks $$run: no result (see $$out.log)"; status=1; }; \
+	done; \
+	exit $$status

@@ -243,6 +243,28 @@ clocked 115 to 160 ps after the receiving banks (see the clock offset above),
 and the route from the spine to row 2 adds 480 to 630 ps. The set is therefore
 not adopted yet.
 
+Known risks on top_r12_route's layout
+-------------------------------------
+
+``make check-risks`` (``checks/risks.tcl``, new) ran on copies of
+``top_r12_route``'s final netlists and SPEF (before any tap trim), 12 minutes
+for the four sessions. Figures in ps:
+
+::
+
+    hold, bank to top at FF     banks 1 and 4 miss (-11.4, -4.9): rd_data into u_egress/merge_data,
+                                whose gated clock comes about 97 ps after the bank's output register
+    ring hops, hold at FF       121.1 to 243.0; they fail only at a tap difference of 149.7 ps or more
+    scan hops, hold in shift    5,055.9 at least (the lockup latches give half a 10 ns cycle)
+    chase loop, setup at SS     pick -48.8 (hub_pointer[10] to pick_chase), read command into bank 6 -119.1,
+                                link return 221.4 to 409.2, head load 42.6
+    read command by position    bank 1 +177.6 with 24.4 of top-level wire, bank 6 -119.1 with 197.8;
+                                the banks' SRAM clocks come 130 to 164 ps before the top's rd_index register
+    ring_clk and core_clk       longest 152.6 against the 1,000 bound
+
+The read command into bank 6 and the pick are the chase loop's limit on this
+layout, and both carry the clock offset between the levels.
+
 Still open
 ----------
 
