@@ -2,11 +2,14 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
+# The bank is built with its own pinned thread count: its signed-off layout
+# (run bank_r8_route) was made with four, and a thread count changes the result.
+BANK_THREADS ?= 4
 SIGNOFF_MODE ?= func
 FLOW_DIR := flow
 OPENROAD := openroad -no_init -no_splash -exit
 GROUTE_LIMIT ?= 900
-export FLOW_DIR THREADS SIGNOFF_MODE
+export FLOW_DIR THREADS SIGNOFF_MODE BANK_THREADS
 
 BUILD ?= build
 BANK := $(BUILD)/bank
@@ -39,74 +42,74 @@ run = set -o pipefail; start=$$SECONDS; $(1) 2>&1 | tee $(2); status=$$?; echo "
 # bank
 $(eval $(call stamp,$(BANK)/1_synth,$(BANK_RTL) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/kit.tcl $(FLOW_DIR)/config/pbm_bank.tcl,$(BANK_RTL)))
 $(BANK)/1_synth.v: $(BANK)/1_synth.hash
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) RTL_FILES="$(BANK_RTL)" yosys -c $(FLOW_DIR)/scripts/synth.tcl,$(BANK)/logs/1_synth.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) RTL_FILES="$(BANK_RTL)" yosys -c $(FLOW_DIR)/scripts/synth.tcl,$(BANK)/logs/1_synth.log)
 	mv $(BANK)/synth.v $@
 	cp $@ $(BANK)/synth.v
 
-$(eval $(call stamp,$(BANK)/2_1_floorplan,$(BANK)/1_synth.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/floorplan_bank.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(THREADS)))
+$(eval $(call stamp,$(BANK)/2_1_floorplan,$(BANK)/1_synth.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/floorplan_bank.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(BANK_THREADS)))
 $(BANK)/2_1_floorplan.odb: $(BANK)/2_1_floorplan.hash $(BANK)/1_synth.v
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) SYNTH_NETLIST=$(BANK)/1_synth.v $(OPENROAD) $(FLOW_DIR)/scripts/floorplan_bank.tcl,$(BANK)/logs/2_1_floorplan.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) SYNTH_NETLIST=$(BANK)/1_synth.v $(OPENROAD) $(FLOW_DIR)/scripts/floorplan_bank.tcl,$(BANK)/logs/2_1_floorplan.log)
 
 $(eval $(call stamp,$(BANK)/2_2_pdn,$(BANK)/2_1_floorplan.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/pdn_bank.tcl,))
 $(BANK)/2_2_pdn.odb: $(BANK)/2_2_pdn.hash $(BANK)/2_1_floorplan.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_1_floorplan.odb $(OPENROAD) $(FLOW_DIR)/scripts/pdn_bank.tcl,$(BANK)/logs/2_2_pdn.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_1_floorplan.odb $(OPENROAD) $(FLOW_DIR)/scripts/pdn_bank.tcl,$(BANK)/logs/2_2_pdn.log)
 
 $(eval $(call stamp,$(BANK)/2_3_scan,$(BANK)/2_2_pdn.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/scan.tcl,))
 $(BANK)/2_3_scan.odb: $(BANK)/2_3_scan.hash $(BANK)/2_2_pdn.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_2_pdn.odb PLAIN_FLOPS=$(BANK)/synth_plain_flops.txt $(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl,$(BANK)/logs/2_3_scan.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_2_pdn.odb PLAIN_FLOPS=$(BANK)/synth_plain_flops.txt $(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl,$(BANK)/logs/2_3_scan.log)
 
-$(eval $(call stamp,$(BANK)/3_place,$(BANK)/2_3_scan.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl,$(THREADS)))
+$(eval $(call stamp,$(BANK)/3_place,$(BANK)/2_3_scan.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl,$(BANK_THREADS)))
 $(BANK)/3_place.odb: $(BANK)/3_place.hash $(BANK)/2_3_scan.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_3_scan.odb $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl,$(BANK)/logs/3_place.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/2_3_scan.odb $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl,$(BANK)/logs/3_place.log)
 
 # The congestion estimate has a time limit, and a stage that runs out of it fails.
-$(eval $(call stamp,$(BANK)/3_2_groute_estimate,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/groute_estimate.tcl,$(THREADS)))
+$(eval $(call stamp,$(BANK)/3_2_groute_estimate,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/groute_estimate.tcl,$(BANK_THREADS)))
 $(BANK)/3_2_groute_estimate.odb: $(BANK)/3_2_groute_estimate.hash $(BANK)/3_place.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb timeout $(GROUTE_LIMIT) $(OPENROAD) $(FLOW_DIR)/scripts/groute_estimate.tcl,$(BANK)/logs/3_2_groute_estimate.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb timeout $(GROUTE_LIMIT) $(OPENROAD) $(FLOW_DIR)/scripts/groute_estimate.tcl,$(BANK)/logs/3_2_groute_estimate.log)
 
 $(eval $(call stamp,$(BANK)/abstract,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/outline_obs.tcl,))
 $(BANK)/pbm_bank.lef: $(BANK)/abstract.hash $(BANK)/3_place.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl,$(BANK)/logs/abstract.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl,$(BANK)/logs/abstract.log)
 
-$(eval $(call stamp,$(BANK)/4_cts,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(THREADS)))
+$(eval $(call stamp,$(BANK)/4_cts,$(BANK)/3_place.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(BANK_THREADS)))
 $(BANK)/4_cts.odb: $(BANK)/4_cts.hash $(BANK)/3_place.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl,$(BANK)/logs/4_cts.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl,$(BANK)/logs/4_cts.log)
 
-$(eval $(call stamp,$(BANK)/5_1_groute,$(BANK)/4_cts.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/groute.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(THREADS)))
+$(eval $(call stamp,$(BANK)/5_1_groute,$(BANK)/4_cts.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/groute.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(BANK_THREADS)))
 $(BANK)/5_1_groute.odb: $(BANK)/5_1_groute.hash $(BANK)/4_cts.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/4_cts.odb $(OPENROAD) $(FLOW_DIR)/scripts/groute.tcl,$(BANK)/logs/5_1_groute.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/4_cts.odb $(OPENROAD) $(FLOW_DIR)/scripts/groute.tcl,$(BANK)/logs/5_1_groute.log)
 
-$(eval $(call stamp,$(BANK)/5_2_route,$(BANK)/5_1_groute.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/droute.tcl,$(THREADS)))
+$(eval $(call stamp,$(BANK)/5_2_route,$(BANK)/5_1_groute.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/droute.tcl,$(BANK_THREADS)))
 $(BANK)/5_2_route.odb: $(BANK)/5_2_route.hash $(BANK)/5_1_groute.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_1_groute.odb $(OPENROAD) $(FLOW_DIR)/scripts/droute.tcl,$(BANK)/logs/5_2_route.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_1_groute.odb $(OPENROAD) $(FLOW_DIR)/scripts/droute.tcl,$(BANK)/logs/5_2_route.log)
 
 # The last violations are repaired on the routed database.
-$(eval $(call stamp,$(BANK)/5_3_eco,$(BANK)/5_2_route.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(THREADS)))
+$(eval $(call stamp,$(BANK)/5_3_eco,$(BANK)/5_2_route.hash $(COMMON) $(FLOW_DIR)/config/pbm_bank.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,$(BANK_THREADS)))
 $(BANK)/5_3_eco.odb: $(BANK)/5_3_eco.hash $(BANK)/5_2_route.odb
-	$(call run,SPEF_OUT=$(BANK)/5_3_eco_before.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_2_route.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(BANK)/logs/5_3_extract.log)
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_2_route.odb ECO_STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl,$(BANK)/logs/5_3_eco.log)
+	$(call run,THREADS=$(BANK_THREADS) SPEF_OUT=$(BANK)/5_3_eco_before.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_2_route.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(BANK)/logs/5_3_extract.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_2_route.odb ECO_STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl,$(BANK)/logs/5_3_eco.log)
 
 # The bank keeps one ECO pass. A second pass once gained 12 ps of setup, but the
 # wire buffers that it put at the data SRAMs' pin corners left the router with
 # shorts there, where the first pass had routed clean.
 $(eval $(call stamp,$(BANK)/6_final,$(BANK)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/sdc/pbm_bank.sdc,))
 $(BANK)/6_final.gds: $(BANK)/6_final.hash $(BANK)/5_3_eco.odb
-	$(call run,DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(BANK)/logs/6_final.log)
+	$(call run,THREADS=$(BANK_THREADS) DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(BANK)/logs/6_final.log)
 	$(call run,$(PYTHON_EXE) $(FLOW_DIR)/scripts/stream.py pbm_bank $(BANK)/6_final.def $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram.*',$(BANK)/logs/6_stream.log)
 
 $(eval $(call stamp,$(BANK)/views/views,$(BANK)/6_final.hash $(COMMON) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/outline_obs.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,))
 $(BANK)/views/pbm_bank.lef: $(BANK)/views/views.hash $(BANK)/6_final.gds
-	$(call run,CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_ss.log)
-	$(call run,CORNERS=typical DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_tt.log)
-	$(call run,CORNERS=fast DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_ff.log)
-	$(call run,VIEW_MODE=func CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_func.log)
-	$(call run,VIEW_MODE=shift CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_shift.log)
+	$(call run,THREADS=$(BANK_THREADS) CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_ss.log)
+	$(call run,THREADS=$(BANK_THREADS) CORNERS=typical DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_tt.log)
+	$(call run,THREADS=$(BANK_THREADS) CORNERS=fast DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_ff.log)
+	$(call run,THREADS=$(BANK_THREADS) VIEW_MODE=func CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_func.log)
+	$(call run,THREADS=$(BANK_THREADS) VIEW_MODE=shift CORNERS=slow DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl,$(BANK)/logs/views_shift.log)
 
 # the bank's own clock tree from its clock pin, on the final database at SS and FF
 $(eval $(call stamp,$(BANK)/6_clock_tree,$(BANK)/6_final.hash $(COMMON) $(FLOW_DIR)/scripts/tree_report.tcl $(FLOW_DIR)/sdc/pbm_bank.sdc,))
 $(BANK)/reports/6_clock_tree.rpt: $(BANK)/6_clock_tree.hash $(BANK)/6_final.gds
-	$(call run,CORNERS=slow SPEF=$(BANK)/6_final.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/tree_report.tcl,$(BANK)/logs/6_clock_tree_ss.log)
-	$(call run,CORNERS=fast SPEF=$(BANK)/6_final.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/tree_report.tcl,$(BANK)/logs/6_clock_tree_ff.log)
+	$(call run,THREADS=$(BANK_THREADS) CORNERS=slow SPEF=$(BANK)/6_final.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/tree_report.tcl,$(BANK)/logs/6_clock_tree_ss.log)
+	$(call run,THREADS=$(BANK_THREADS) CORNERS=fast SPEF=$(BANK)/6_final.spef DESIGN=pbm_bank OUT_DIR=$(BANK) IN_ODB=$(BANK)/6_final.odb $(OPENROAD) $(FLOW_DIR)/scripts/tree_report.tcl,$(BANK)/logs/6_clock_tree_ff.log)
 	cat $(BANK)/reports/6_clock_tree_ss.rpt $(BANK)/reports/6_clock_tree_ff.rpt > $@
 
 bank-synth: $(BANK)/1_synth.v
@@ -161,7 +164,7 @@ $(TOP)/reports/3_route_estimate.rpt: $(TOP)/3_route_estimate.hash $(TOP)/3_place
 	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/3_place.odb timeout 1200 $(OPENROAD) $(FLOW_DIR)/scripts/route_estimate_top.tcl,$(TOP)/logs/3_route_estimate.log)
 
 # from the clock tree on, the top runs the bank's stage scripts (the tree itself is in cts_top.mk)
-$(eval $(call stamp,$(TOP)/5_1_groute,$(TOP)/4_cts.hash $(BANK)/views/views.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/groute_top.tcl $(FLOW_DIR)/scripts/htree_parasitics.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/5_1_groute,$(TOP)/4_cts.hash $(BANK)/views/views.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/groute_top.tcl $(FLOW_DIR)/scripts/htree_parasitics.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(BANK_THREADS)))
 $(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.hash $(TOP)/4_cts.odb $(BANK)/views/pbm_bank.lef
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/4_cts.odb $(OPENROAD) $(FLOW_DIR)/scripts/groute_top.tcl,$(TOP)/logs/5_1_groute.log)
 
