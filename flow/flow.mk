@@ -164,7 +164,7 @@ $(TOP)/reports/3_route_estimate.rpt: $(TOP)/3_route_estimate.hash $(TOP)/3_place
 	$(call run,DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/3_place.odb timeout 1200 $(OPENROAD) $(FLOW_DIR)/scripts/route_estimate_top.tcl,$(TOP)/logs/3_route_estimate.log)
 
 # from the clock tree on, the top runs the bank's stage scripts (the tree itself is in cts_top.mk)
-$(eval $(call stamp,$(TOP)/5_1_groute,$(TOP)/4_cts.hash $(BANK)/views/views.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/groute_top.tcl $(FLOW_DIR)/scripts/htree_parasitics.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(BANK_THREADS)))
+$(eval $(call stamp,$(TOP)/5_1_groute,$(TOP)/4_cts.hash $(BANK)/views/views.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/groute_top.tcl $(FLOW_DIR)/scripts/htree_parasitics.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
 $(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.hash $(TOP)/4_cts.odb $(BANK)/views/pbm_bank.lef
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/4_cts.odb $(OPENROAD) $(FLOW_DIR)/scripts/groute_top.tcl,$(TOP)/logs/5_1_groute.log)
 
