@@ -19,6 +19,13 @@ set_thread_count 12
 # Markers are also written every second iteration, because the top's route
 # has run for hours with thousands of violations whose places were unknown.
 set_routing_layers -signal $route_layers -clock $clock_route_layers
+# The router takes its own access points and writes them back at its end,
+# where stale preferred ones made it abort (see the global route).
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
 detailed_route -output_drc $out_dir/reports/5_2_route_drc.rpt -drc_report_iter_step 2 -droute_end_iter 12 -verbose 1 -or_seed 1
 # The route is saved before the tree's wiring is rewritten: an error there
 # once ended the session in a crash and took 80 minutes of routing with it.

@@ -64,11 +64,17 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/5_1_congestion_second.rpt
 check_placement
 
-# Access points are taken again once repair has resized and added cells. Both
-# detailed routes of top_r13_route, on a global route repaired after the first
-# pin_access, reached 13 violations and then aborted with a double free in
-# dbITerm::setAccessPoint, while writing the access points back to the
-# database.
+# Access points are taken again once repair has resized and added cells. A
+# second pin access over the first one's preferred access points aborted with
+# a double free in dbITerm::setAccessPoint, in both detailed routes of
+# top_r13_route and in pin_access alone on that run's global route. With every
+# instance pin's preferred access points cleared first, it completed in 4
+# minutes on the same database.
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
 pin_access
 
 # reports
