@@ -267,8 +267,15 @@ foreach net [concat $region_nets [list $top_net]] {
 }
 set ring_net [[$block findBTerm ring_clk] getNet]
 puts "cts: [llength $gated] gated nets, [llength $tail_gates] of them behind the tail gates"
+# The east root's registers of the queue manager stand in the channels beside
+# far banks. Without obstruction awareness the builder put its buffers over the
+# banks, legalising moved them away, and nine registers hung on one 195 um net at
+# 315 ps of clock slew and 631 ps of arrival, which cost the hub's paths into
+# bank 0 85 ps of setup at the tree stage (top_r14_route). With both options the
+# same placement read -10.2 ps there, those registers 223 ps of slew.
 clock_tree_synthesis -clk_nets [join [concat [lmap net $region_nets { $net getName }] [list [$ring_net getName]] $gated]] \
-  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable
+  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
+  -obstruction_aware -repair_clock_nets
 foreach inst $tail_gates {
   $inst setPlacementStatus PLACED
 }
