@@ -24,7 +24,7 @@ PYTHON_EXE ?= python3
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE bumps bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-tree bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract top-congestion top-ir-map
+.PHONY: FORCE bumps top-htree-map bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-tree bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract top-congestion top-ir-map
 
 # Each stage has a hash of its inputs' contents and its settings. The file is
 # rewritten only when the hash changes, so make redoes a stage on a change of
@@ -221,3 +221,9 @@ top-congestion:
 	BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(MAP_ODB) MAP_CSV=$(TOP)/reports/congestion.csv \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(FLOW_DIR)/scripts/congestion.tcl > $(TOP)/logs/congestion.log 2>&1
 	python3 $(FLOW_DIR)/congestion_map.py $(TOP)/reports/congestion.csv $(TOP)/reports/congestion.png
+
+# The H-tree drawn over the floorplan, from the tree stage's database as it stands, for runs/: make top-htree-map
+top-htree-map:
+	IN_ODB=$(TOP)/4_cts.odb DEF_OUT=$(TOP)/reports/htree.def $(OPENROAD) $(FLOW_DIR)/scripts/tree_def.tcl
+	klayout -zz -r $(FLOW_DIR)/image.py -rd def=$(TOP)/reports/htree.def -rd special=1 -rd width=1000 \
+	  -rd lefs="$(KIT_LEFS) $(BANK_VIEWS)/pbm_bank.lef" -rd out=$(TOP)/reports/htree.png
