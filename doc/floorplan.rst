@@ -703,6 +703,20 @@ spread from 497 to 674 ps under their one root, and that trial's pad estimate
 of 15 ps put the three gates of the ingress and merge 27 to 30 ps past the
 target (now 20 ps a pad).
 
+In run ``top_r14_route`` the tree stage put the top's 10,251 registers at 460.6
+to 654.7 ps (mean 526.2 ps) against the banks' 523.7 ps, and the ingress,
+merge and egress gates within 4 ps of that target. The late ones were the
+queue manager's registers that stand in the channels beside far banks, such as
+``free_index`` and ``read_pointer``. The builder had put their buffers over the
+banks, legalizing moved them away, and nine of them hung on one 195 um net of
+the east root at 315 ps of clock slew and 631 ps of arrival. That cost the
+hub's paths into bank 0 85 ps of setup at the tree stage. The builder now runs
+obstruction-aware and repairs its clock nets. On the same placement (a scratch
+tree stage) this took setup at the tree stage from -85.2 to -10.2 ps and the
+east root's registers to 458 to 573 ps. Twenty-four register clock pins still
+see more than 60 ps of slew at SS, up to 223 ps, on nets of 150 to 180 um in
+the channels.
+
 The tail pointers of the queue manager's 160 sub-lists (``tail_store``, eleven
 registers behind each ``u_tail_gate``) are placed by bit, so every sub-list's
 registers spread over the whole 44 x 44 um tail storage and all 160 group

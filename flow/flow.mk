@@ -24,7 +24,7 @@ PYTHON_EXE ?= python3
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE bumps top-htree-map bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-tree bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract top-congestion top-ir-map
+.PHONY: FORCE bumps top-htree-map top-eco-route bank-eco top-eco top-groute top-route top-final top-views bank-cts bank-route bank-final bank-views bank-tree bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-groute bank-abstract top-synth top-floorplan top-pdn top-scan top-place top-route-estimate top-abstract top-congestion top-ir-map
 
 # Each stage has a hash of its inputs' contents and its settings. The file is
 # rewritten only when the hash changes, so make redoes a stage on a change of
@@ -178,10 +178,15 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash $(TOP)/5_2_route.odb
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views SPEF_OUT=$(TOP)/5_3_eco_before.spef DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_2_route.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(TOP)/logs/5_3_extract.log)
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_2_route.odb ECO_STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco_top.tcl,$(TOP)/logs/5_3_eco.log)
 
-# The top keeps one ECO pass, with a route bounded in iterations.
-$(eval $(call stamp,$(TOP)/6_final,$(TOP)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/sdc/pbm_top.sdc $(BANK)/6_final.gds,))
-$(TOP)/6_final.gds: $(TOP)/6_final.hash $(TOP)/5_3_eco.odb
-	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(TOP)/logs/6_final.log)
+# Buffers and sizing that the swaps cannot give, with only the nets that they touch routed again.
+$(eval $(call stamp,$(TOP)/5_4_eco_route,$(TOP)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_route_top.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
+$(TOP)/5_4_eco_route.odb: $(TOP)/5_4_eco_route.hash $(TOP)/5_3_eco.odb
+	$(call run,BANK_VIEWS_DIR=$(BANK)/views SPEF_OUT=$(TOP)/5_4_eco_route_before.spef DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(TOP)/logs/5_4_extract.log)
+	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_3_eco.odb ECO_STAGE=5_4_eco_route $(OPENROAD) $(FLOW_DIR)/scripts/eco_route_top.tcl,$(TOP)/logs/5_4_eco_route.log)
+
+$(eval $(call stamp,$(TOP)/6_final,$(TOP)/5_4_eco_route.hash $(COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/sdc/pbm_top.sdc $(BANK)/6_final.gds,))
+$(TOP)/6_final.gds: $(TOP)/6_final.hash $(TOP)/5_4_eco_route.odb
+	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_4_eco_route.odb $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl,$(TOP)/logs/6_final.log)
 	$(call run,$(PYTHON_EXE) $(FLOW_DIR)/scripts/stream.py pbm_top $(TOP)/6_final.def $@ --lef $(KIT_LEFS) $(BANK)/views/pbm_bank.lef --gds $(KIT_GDS) $(BANK)/6_final.gds --allow-empty 'fakeram.*',$(TOP)/logs/6_stream.log)
 
 $(eval $(call stamp,$(TOP)/views/views,$(TOP)/6_final.hash $(COMMON) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,))
@@ -195,6 +200,7 @@ $(TOP)/views/pbm_top.lef: $(TOP)/views/views.hash $(TOP)/6_final.gds
 top-groute: $(TOP)/5_1_groute.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
+top-eco-route: $(TOP)/5_4_eco_route.odb
 top-final: $(TOP)/6_final.gds
 top-views: $(TOP)/views/pbm_top.lef
 

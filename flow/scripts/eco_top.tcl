@@ -4,12 +4,8 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 #
 # The kit's R, L and SL cells of one function and size share one footprint and
 # one pin layout (only the implant differs), so a swap needs no new wiring and
-# leaves every routed wire as it is. An ECO that adds or moves cells could not
-# be used at the top: on placement L the incremental global route of the 7,466
-# nets that such repairs touched sat in FastRoute's maze route for over three
-# hours, and the resizer's own swap move crashed (signal 11 in
-# grt::GlobalRouter::addDirtyNet) on a database without a global route. Slew,
-# capacitance and hold buffers are therefore left to the global-route stage.
+# leaves every routed wire as it is. Slew, capacitance and hold buffers follow
+# in the next stage (eco_route_top.tcl), which routes the nets that it touches.
 #
 # Setup: every cell on a path that misses setup at SS steps to the next faster
 # threshold (R, then L, then SL), round by round, while SL cells stay within

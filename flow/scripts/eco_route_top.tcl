@@ -1,0 +1,268 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+# Top ECO with new cells and wires, after the threshold swaps of the first ECO.
+#
+# Slew, capacitance and hold misses that the swaps cannot mend get buffers and
+# sizing here, on the extracted route. Only new and resized cells are legalized,
+# and only the nets that they touch lose their wires and are routed again.
+# On placement L an incremental global route of 7,466 such nets sat in
+# FastRoute's maze route for over three hours, and repair crashed (signal 11 in
+# grt::GlobalRouter::addDirtyNet) on a database without a global route, so the
+# incremental route is started before any repair. On the routed top of
+# top_r12_route the repairs touched 1,949 nets.
+
+load_stage $::env(IN_ODB)
+set ::clock_tree_built 1
+read_flow_sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set stage $::env(ECO_STAGE)
+set report $out_dir/reports/$stage.rpt
+file mkdir [file dirname $report]
+
+# timing on the routed wires
+# The placement estimate goes in first, so every net that the repairs add or
+# change is timed on an estimated wire, and the extracted SPEF is read for
+# each corner over it.
+estimate_parasitics -placement
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/${stage}_before.spef
+}
+
+proc violating_ends {min_max margin} {
+  set corner [expr {$min_max eq "max" ? "slow" : "fast"}]
+  return [find_timing_paths -path_delay $min_max -corner $corner -slack_max [expr {$margin - 0.0001}] \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+}
+proc summary {label} {
+  global report
+  set text [format "%s: setup %.1f ps (TNS %.2f ns, %d endpoints), hold %.1f ps (%d endpoints), %d pins over the slew limit" \
+    $label [sta::worst_slack -max] [expr {[sta::total_negative_slack -max] / 1000.0}] \
+    [llength [violating_ends max 0]] [sta::worst_slack -min] [llength [violating_ends min 0]] \
+    [sta::max_slew_violation_count]]
+  set file [open $report a]
+  puts $file $text
+  close $file
+  puts $text
+}
+close [open $report w]
+summary "before"
+
+# cells and connections before the edits
+proc footprint {name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $name {}]
+}
+proc connections {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [footprint [[$inst getMaster] getName]]]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connected [$net getName] [connections $net]
+  }
+}
+
+# The H-tree's nets keep their drawn wires. Their shapes are recorded here
+# and compared after the route.
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lappend shapes [list [[$decoder getLayer] getName] {*}[$decoder getPoint]]
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        lappend shapes [list rect {*}[$decoder getRect]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set htree_shapes [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net isDoNotTouch]} {
+    dict set htree_shapes [$net getName] [wire_shapes $net]
+  }
+}
+if {[dict size $htree_shapes] == 0} {
+  error "eco_route_top: no H-tree nets found (dont_touch nets with a non-default rule)"
+}
+
+# repairs
+# The margins cover the rerouted nets' final wires and flat timing, which read
+# hold inside a bank a few ps worse than the bank alone.
+set eco_setup_margin 10
+set eco_hold_margin 8
+remove_fillers
+set_routing_layers -signal $route_layers -clock $clock_route_layers
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+global_route -start_incremental
+# Removing the fillers and starting the incremental route leave the extracted
+# parasitics in a state that the repairs reject (EST-0104), so they are read
+# once more.
+estimate_parasitics -placement
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/${stage}_before.spef
+}
+repair_design -slew_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin
+summary "after sizing and buffers"
+
+# Only new and resized cells are legalized.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [footprint [[$inst getMaster] getName]]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# nets to route again
+set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $htree_shapes $name]} {
+    continue
+  }
+  if {![dict exists $connected $name] || [dict get $connected $name] ne [connections $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [footprint [[$inst getMaster] getName]]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $htree_shapes [$net getName]]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set changed_nets [dict size $touched]
+
+# The router stitches its wires on the gcell grid. A stitch inside a pin of
+# the same net, with every access point of that pin across the line, stops a
+# later window with DRT-1231, so such nets are routed again too.
+set grid [$block getGCellGrid]
+set lines_x [dict create]
+set lines_y [dict create]
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+set split 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  set name [$net getName]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched $name] ||
+      [dict exists $htree_shapes $name]} {
+    continue
+  }
+  set ends {}
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+        lappend ends [list [[$decoder getLayer] getName] $x $y]
+      }
+    }
+  }
+  if {[llength $ends] == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      foreach end $ends {
+        lassign $end end_layer x y
+        if {[$layer getName] eq $end_layer && $x >= [$box xMin] && $x <= [$box xMax] &&
+            $y >= [$box yMin] && $y <= [$box yMax] && ![dict exists $touched $name]} {
+          dict set touched $name $net
+          incr split
+        }
+      }
+    }
+  }
+}
+
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+tee -append -file $report [list puts "eco: [dict size $touched] nets routed again ($changed_nets changed, $split stitched on the grid inside a pin)"]
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/${stage}_congestion.rpt
+
+# Stale preferred access points made the router abort in its write-back.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+set drc_file $out_dir/reports/${stage}_drc.rpt
+detailed_route -output_drc $drc_file -droute_end_iter 16 -verbose 1 -or_seed 1
+
+# The tree must come out of the route as it went in.
+set moved {}
+dict for {name shapes} $htree_shapes {
+  if {[wire_shapes [$block findNet $name]] ne $shapes} {
+    lappend moved $name
+  }
+}
+tee -append -file $report [list puts "eco: [llength $moved] H-tree nets with changed wires [lrange $moved 0 9]"]
+
+# fill
+# Each Vt has its own implant, so every flavour in use needs fillers of its own (DPL-0050).
+set fillers {}
+foreach vt $flow_vts {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+set drc_count 0
+if {[file exists $drc_file]} {
+  set drc [open $drc_file]
+  set drc_count [regexp -all {violation type} [read $drc]]
+  close $drc
+}
+tee -append -file $report [list puts "eco: $drc_count routing violations left"]
+
+# reports, with the rerouted nets still on estimates
+summary "after the route"
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $report {report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1}
+tee -append -file $report {report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} -digits 1}
+
+save_stage $stage
