@@ -388,10 +388,12 @@ foreach region [dict keys $roots] {
     for {set index 0} {$index < $count} {incr index} {
       set number [llength $chain]
       set label [string map {/ _ . _ \[ _ \] _} $region]
-      set pad [odb::dbInst_create $block [$db findMaster $htree_pad_master] clock_pad_${label}_$number]
+      # A net and a cell of one name break the netlist's readers, and STA then
+      # dropped the pads' parasitics (STA-1652), so the two names differ.
+      set pad [odb::dbInst_create $block [$db findMaster $htree_pad_master] ${label}_pad$number]
       $pad setLocation [expr {$x - ($number + 1) * [um 0.5]}] $y
       $pad setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clock_pad_${label}_$number]
+      set net [odb::dbNet_create $block clock_${label}_pad$number]
       $net setSigType CLOCK
       set input [$root findITerm $root_pin]
       set feed [$input getNet]
