@@ -332,6 +332,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 579
      - 13 router violations before the abort
      - 153,116 (63%, with banks, global route)
+   * - `top_r14_route <top_r14_route.rst>`_
+     - pbm_top
+     - 6_final and views; sign-off without routing and DRC (FAIL)
+     - -14.1 (placement), -85.2 (tree), +1.3 (global route), -123.9 (extracted route), -70.9 (sign-off, SS)
+     - -0.17 (tree), 0.0 (global route), -23.82 (extracted route), -0.57 (sign-off, SS)
+     - 0.0 (tree), +1.1 (global route), -38.0 (sign-off, SS), -25.5 (sign-off, FF)
+     - 1,230 after the first global route
+     - 149 router violations after iteration 12; 26 LVS shorts
+     - 153,914 (63%, with banks, global route)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
