@@ -189,6 +189,9 @@ Our own checks (``make checks`` on the final netlists)::
 With the 36 pad nets renamed on a copy of the final database and extracted
 again (scratch), flat timing stopped on the next fault, the pad-row nets
 without parasitics (``unparsed annotation line: htree_group0_238_pad1/A``).
+The scan shift check passed on that copy::
+
+    PASS: scan top: 4 chains shift intact (scan_in[0] 9414, scan_in[1] 9413, scan_in[2] 9414, scan_in[3] 9414)
 
 The route ECO on a copy of top_r12_route
 ----------------------------------------
