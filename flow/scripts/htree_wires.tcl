@@ -160,7 +160,7 @@ foreach net $htree_nets {
       set b [component $parents $node]
       if {$a ne $b} {
         dict set parents $a $b
-        set edge [list link $layer $first $node]
+        set edge [list link $layer $first $node $box]
         foreach end [list $first $node] {
           dict lappend graph $end [llength $edges]
         }
@@ -306,6 +306,35 @@ proc add_terms {node} {
   }
 }
 
+# A link's wire: the bend point (or the far end, for a straight link) of a
+# path from one covered point to the other whose wire, with its half-width
+# ends, lies inside the patch.
+proc link_path {from to box rule} {
+  global tech
+  lassign $from layer x1 y1
+  lassign $to layer x2 y2
+  lassign $box bx1 by1 bx2 by2
+  set width [expr {$rule eq "NULL" ? [[$tech findLayer $layer] getWidth] : [$rule getWidth]}]
+  set half [expr {$width / 2}]
+  set corners [list [list $x2 $y1] [list $x1 $y2]]
+  if {$x1 == $x2 || $y1 == $y2} {
+    set corners [list [list $x2 $y2]]
+  }
+  foreach corner $corners {
+    lassign $corner cx cy
+    set inside 1
+    foreach {ax ay bx by} [list $x1 $y1 $cx $cy $cx $cy $x2 $y2] {
+      if {min($ax, $bx) - $half < $bx1 || max($ax, $bx) + $half > $bx2 || min($ay, $by) - $half < $by1 || max($ay, $by) + $half > $by2} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      return $corner
+    }
+  }
+  error "htree_wires: no wire of width $width from ($from) to ($to) fits in the $layer patch $box"
+}
+
 proc walk_tree {node junction from} {
   global encoder graph edges tech wire_rule path_rule encoded
   set branch 0
@@ -313,10 +342,10 @@ proc walk_tree {node junction from} {
     if {$edge == $from} {
       continue
     }
-    lassign [lindex $edges $edge] kind item near far
+    lassign [lindex $edges $edge] kind item near far box
     set next [expr {$near eq $node ? $far : $near}]
     set rule [$wire_rule getLayerRule [$tech findLayer [lindex $next 0]]]
-    if {$branch || ($kind eq "wire" && $rule ne $path_rule)} {
+    if {$branch || ($kind ne "via" && $rule ne $path_rule)} {
       if {$rule eq "NULL"} {
         $encoder newPath $junction FIXED
       } else {
@@ -328,16 +357,16 @@ proc walk_tree {node junction from} {
     if {$kind eq "via"} {
       set next_junction [$encoder addTechVia $item]
     } elseif {$kind eq "link"} {
-      # The patch drawn at one end carries the link, so the path starts
-      # again at the other end.
-      set layer [$tech findLayer $item]
-      if {$rule eq "NULL"} {
-        $encoder newPath $layer FIXED
-      } else {
-        $encoder newPath $layer FIXED $rule
+      # The patch drawn at one end covers the link, but the extractor reads
+      # only centre-line wires: a net joined by a patch alone came out in two
+      # parts, with no resistance between its driver and its load. So the
+      # link is also a wire, straight or with one bend, at the path's width,
+      # inside the patch, so that the drawn shapes stay the same.
+      set corner [link_path $node $next $box $rule]
+      set next_junction [$encoder addPoint {*}$corner]
+      if {$corner ne [lrange $next 1 2]} {
+        set next_junction [$encoder addPoint {*}[lrange $next 1 2]]
       }
-      set path_rule $rule
-      set next_junction [$encoder addPoint {*}[lrange $next 1 2]]
     } else {
       set next_junction [$encoder addPoint {*}[lrange $next 1 2]]
     }
