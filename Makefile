@@ -9,6 +9,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 -include flow/cts_top.mk
+-include flow/clock_doc.mk
 -include checks/checks.mk
 -include checks/xprop.mk
 include model/model.mk
