@@ -101,6 +101,22 @@ if {[dict size $htree_shapes] == 0} {
   error "eco_route_top: no H-tree nets found (dont_touch nets with a non-default rule)"
 }
 
+# far registers
+# Clock pins over 60 ps at TT broke sign-off's limit on top_r14_route (29 pins,
+# up to 117 ps), on registers that stand apart from their tree's buffers.
+# Slews at SS run about a third above those at TT, so 70 ps at SS is taken
+# as the trigger.
+source $::env(FLOW_DIR)/scripts/clock_local.tcl
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {$cell ne "pbm_bank" && ![string match ICG* $cell]} {
+    lappend register_pins $pin
+  }
+}
+set local_buffers [add_local_clock_buffers $register_pins 70.0 BUFx6f_ASAP7_75t_L clock_local]
+tee -append -file $report [list puts "eco: [llength $local_buffers] local clock buffers"]
+
 # repairs
 # The margins cover the rerouted nets' final wires and flat timing, which read
 # hold inside a bank a few ps worse than the bank alone.
