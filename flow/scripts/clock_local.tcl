@@ -68,7 +68,7 @@ proc add_local_clock_buffers {register_pins slew_limit master prefix} {
       set buffer [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$number]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set local_net [odb::dbNet_create $block clock_${prefix}_$number]
+      set local_net [odb::dbNet_create $block ${prefix}_net$number]
       $local_net setSigType CLOCK
       foreach sink $group {
         set iterm [lindex $sink 0]
