@@ -85,7 +85,9 @@ proc wire_shapes {net} {
       if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
         lappend shapes [list [[$decoder getLayer] getName] {*}[$decoder getPoint]]
       } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-        lappend shapes [list rect {*}[$decoder getRect]]
+        # The decoder's rectangle offsets are not reachable from Tcl, so a
+        # patch is recorded by its place in the wire.
+        lappend shapes [list rect [llength $shapes]]
       }
     }
   }
