@@ -312,6 +312,17 @@ proc register_arrivals {pins} {
   return [list $low $high [expr {$sum / [llength $pins]}]]
 }
 
+# far registers
+# On top_r15_route's tree stage 20 register clock pins read over 70 ps at SS,
+# up to 223 ps on one net that spans 160 um. With local buffers the same
+# placement read none over 70 ps and 68.9 ps at worst.
+source $::env(FLOW_DIR)/scripts/clock_local.tcl
+refresh_parasitics placement
+if {[llength [add_local_clock_buffers [register_clock_pins] 70.0 BUFx6f_ASAP7_75t_L clock_local]]} {
+  global_connect
+  detailed_placement
+}
+
 # balance with the banks
 # The top's registers should see the clock when the banks' registers do, at
 # the tap's arrival plus the bank's own insertion. Each region's buffers go in
