@@ -341,6 +341,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 1,230 after the first global route
      - 149 router violations after iteration 12; 26 LVS shorts
      - 153,914 (63%, with banks, global route)
+   * - `top_r15_route <top_r15_route.rst>`_
+     - pbm_top
+     - 5_3_eco by make; the route ECO stopped in its detailed route; sign-off and make checks on a final made from the first ECO's database outside make
+     - -11.4 (tree), +0.3 (global route), -101.0 (extracted route), -87.5 (after the swaps; sign-off, SS; flat)
+     - -0.01 (tree), 0.0 (global route), -12.68 (extracted route), -0.60 (after the swaps)
+     - 0.0 (tree), -0.1 (global route), -6.4 (sign-off, SS), -5.8 (sign-off, FF)
+     - 1,141 after the first global route
+     - 335 router violations after iteration 12; 37 LVS shorts
+     - 153,835 (63%, with banks, global route)
 
 The function checks (bench, coverage and mutants at both levels) are in
 `function_r1 <function_r1.rst>`_.
