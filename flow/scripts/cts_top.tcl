@@ -61,6 +61,7 @@ if {![info exists ::env(BANK_VIEWS_DIR)]} {
 }
 
 load_stage $::env(IN_ODB)
+pad_store_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tech [ord::get_db_tech]

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 load_stage $::env(IN_ODB)
+pad_store_cells
 set ::clock_tree_built 1
 read_flow_sdc
 set report $out_dir/reports/5_1_groute.rpt

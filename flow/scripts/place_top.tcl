@@ -17,7 +17,9 @@ set_global_routing_layer_adjustment $route_layers 0.25
 remove_buffers
 
 # global placement
-global_placement -timing_driven -routability_driven -skip_io -density $place_density
+pad_store_cells
+global_placement -timing_driven -routability_driven -skip_io -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
 
 proc region_members_outside {block} {
   set counts {}
