@@ -6,8 +6,8 @@ read_flow_sdc
 set report $out_dir/reports/5_2_droute.rpt
 file mkdir [file dirname $report]
 
-# The top's route runs alone on the machine, so it takes twelve threads.
-set_thread_count 12
+# The top's route runs alone on the build machine's 15 cores, so it takes fourteen threads.
+set_thread_count 14
 
 # The guides are the global route's, saved in the database. The route stops
 # after 12 iterations and keeps its markers, which the report counts. On
