@@ -203,22 +203,19 @@ crossing of an M5 pin and an M8 strap (0.078 um cut pitch, up to eight rows),
 and the bank's M8 straps join M9 at 0.114 um. The bank straps under the
 H-tree trunk get no stacks.
 
-The views of run ``top_r12_route`` were written from an earlier grid, whose
-M9 pins are 1.6 um straps every 25 um.
-
 The drop analysis feeds the grid from bump sites on a 50 um grid, VDD and VSS
-alternating like a chessboard, 42 sites of each net. Each site is a 16 um pad
-that lands on the nearest M9 strap of its net, and it feeds that strap at five
-points 4 um apart. No site falls in the notch. The sites are written by
-``make bumps`` from the placed grid, and the drop figures hold for this
-pattern only.
+alternating like a chessboard, 46 sites of VDD and 47 of VSS. Each site is a
+16 um pad joined by vias to every M9 strap of its own net under it, two or
+three of them, and each of those straps is fed at five points 4 um apart along
+the pad. A site whose pad has no strap of its net under it, such as the one
+over the notch's west edge, is left out. The sites are written by ``make
+bumps`` from the placed grid, and the drop figures hold for this pattern only.
 
 The static IR drop is split as 2% for the top, from the bumps to the banks'
 supply pins, and 1% inside the bank. The bank passes its 1% (run
-``bank_r4_route``). On the earlier grid the top read 15.9% on VDD and 15.2% on
-VSS, 111 mV at ``u_bank2`` and within 6 mV of that at the other banks (run
-``top_r12_route``). The drop of the grid described above has not been
-measured yet.
+``bank_r9_route``). With each site feeding only the nearest strap of its net,
+the top read 3.74% on VDD and 3.65% on VSS (run ``top_r15_route``). The sites
+as now written have not been measured on a layout yet.
 
 Port timing
 -----------
