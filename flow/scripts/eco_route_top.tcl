@@ -103,6 +103,100 @@ if {[dict size $htree_shapes] == 0} {
   error "eco_route_top: no H-tree nets found (dont_touch nets with a non-default rule)"
 }
 
+# scan lockup latches
+# Each chain's lockup latch stands beside its bank's scan input, away from
+# every leaf of the top's tree, so the tree stage gives it a local buffer. On
+# top_r17_route's tree stage that brought chain 3's latch to 622.4 ps at SS,
+# over the 600 ps insertion limit. The latch moves to the nearest top flop
+# whose clock comes from core_clk through no clock gate, and joins that
+# flop's leaf net, so it is clocked with the top's registers. Repair then
+# buffers its input and output nets.
+proc clock_is_free {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] core_clk] >= 0}]
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} {
+      return 0
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+  return 0
+}
+set flop_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match {SDF*} [$master getName]] && ![string match {DFF*} [$master getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  lappend flop_clocks [list $inst [$clock getNet]]
+}
+set free_nets [dict create]
+set moved_latches 0
+set latches {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    lappend latches $inst
+  }
+}
+if {[llength $latches] == 0} {
+  error "eco_route_top: no scan lockup latches"
+}
+foreach latch $latches {
+  lassign [$latch getLocation] latch_x latch_y
+  set best {}
+  foreach pair $flop_clocks {
+    lassign $pair inst net
+    set name [$net getName]
+    if {![dict exists $free_nets $name]} {
+      dict set free_nets $name [clock_is_free $net]
+    }
+    if {![dict get $free_nets $name]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $net $inst]
+    }
+  }
+  if {$best eq {}} {
+    error "eco_route_top: no free clock leaf for [$latch getName]"
+  }
+  set old_net [[$latch findITerm CLK] getNet]
+  [$latch findITerm CLK] disconnect
+  [$latch findITerm CLK] connect [lindex $best 1]
+  $latch setLocation {*}[[lindex $best 2] getLocation]
+  incr moved_latches
+
+  # a local buffer left without loads goes
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set buffer [[$old_net getFirstOutput] getInst]
+    if {[string match clock_local_* [$buffer getName]]} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts [format "eco: %s moved %.1f um to %s, clocked from %s" [$latch getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}] \
+    [[lindex $best 2] getName] [[lindex $best 1] getName]]
+}
+tee -append -file $report [list puts "eco: $moved_latches scan lockup latches moved to free clock leaves"]
+
 # far registers
 # Clock pins over 60 ps at TT broke sign-off's limit on top_r14_route (29 pins,
 # up to 117 ps), on registers that stand apart from their tree's buffers.
