@@ -359,6 +359,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 2,965 after the first global route
      - 3,394 router violations after 11 of 12 iterations (4,832 of 4,909 in the sub-list store after 9)
      - 153,381 (63%, with banks, global route)
+   * - `top_r17_route <top_r17_route.rst>`_
+     - pbm_top
+     - 5_3_eco by make at 5ed2cb2 and d325016; route ECO not run
+     - -14.2 (placement), -15.5 (tree), -4.0 (global route), -115.5 (extracted route), -92.3 (after the swaps)
+     - -1.54 (placement), -0.19 (tree), 0.00 (global route), -14.02 (extracted route), -0.68 (after the swaps)
+     - -0.3 (placement), 0.0 (tree), +5.0 (global route), -35.1 (extracted route, FF)
+     - 1,267 after the first global route
+     - 241 router violations after iteration 12
+     - 153,167 (63%, with banks, global route)
    * - `bank_r9_route <bank_r9_route.rst>`_
      - pbm_bank
      - 6_final and views by make at 0d139fa (THREADS=4), then a recorded full sign-off run: SIGNOFF PASS

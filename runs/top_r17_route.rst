@@ -95,4 +95,122 @@ latter is over the 600 ps insertion limit.
 Detailed route
 --------------
 
-The detailed route (12 iterations at fourteen threads) started at 00:52.
+The detailed route ran its 13 iterations (0 to 12) at fourteen threads in
+1 h 58 min (the stage 7,294 s, with the tree's wiring and the save), and
+left 241 violations, against 335 in top_r15_route::
+
+    iteration           0       1       2       3      4      5      6      7      8      9     10       11   12
+    top_r17_route  44,205  16,871  17,117   4,179  2,319  1,621  1,154    922    733    495    443      353  241
+    top_r16_route  62,797  32,017  34,692  14,498  9,657  7,603  6,428  5,528  4,909  4,366  3,394  stopped    -
+
+Every one of the 241 lies in x 240 to 280 um, y 180 to 220 um, 210 of them
+in x 260 to 280 um, y 180 to 200 um (end-of-line keep-out 90, shorts 64,
+metal spacing 36, cut spacing 24, on M2 to M4 mostly). That is where the
+ingress decision and launch bands cross the middle of the store. In the
+10 x 8 um box at x 264 to 274 um, y 186 to 194 um, cells take 91.7% of the
+area on the global route's database: 156 store cells (32.9 um2), 104
+ingress cells (30.4 um2), 29 of the tail gates' local buffers (4.2 um2),
+28 hold buffers and 8 tail gates. The local buffers gather there because
+each tail gate's registers lie over the whole store, so the centres of
+their 40 um groups fall near its middle, as the tail trees' buffers did in
+top_r15_route.
+
+.. image:: top_r17_route.png
+   :width: 480
+
+The routed top (``flow/image.py`` on a DEF of the detailed route's
+database, routed wires shown).
+
+Threshold ECO
+-------------
+
+The first ECO (``5_3_eco``, 154 s) read the extracted route and swapped
+thresholds only::
+
+    before                 setup -115.5 ps (TNS -14.02 ns, 580 endpoints), hold -35.1 ps (296 endpoints)
+    tap trim               6 tree cells swapped, tap spread at SS 18.2 to 3.8 ps
+    after six setup rounds setup -92.3 ps (TNS -0.68 ns, 27 endpoints), hold -35.1 ps (296 endpoints)
+    after two hold rounds  setup -92.3 ps (TNS -0.68 ns, 27 endpoints), hold -35.1 ps (81 endpoints)
+    eco: 1528 threshold swaps for setup, 221 for hold, SL cells 4494 of 74740 (limit 17937)
+
+The worst slew pin is still ``wire18233/A`` (544.0 ps against 320 ps). The
+route ECO (``5_4_eco_route``), whose detailed route costs about a full
+route, was not started, because it could not finish before the landing.
+
+Clock arrivals on the extracted route
+-------------------------------------
+
+A timing session of our own on the detailed route's database with the first
+ECO's extraction (``5_3_eco_before.spef``) read the top's registers at 469.0
+to 743.2 ps at SS (1% to 99%: 493.7 to 687.8 ps) and 275.7 to 417.1 ps at FF.
+The banks' clock pins read 297.9 to 316.1 ps at SS and 177.3 to 188.6 ps at
+FF, so their registers see about 524 to 542 ps and 315 to 327 ps. The 300
+latest registers at SS are all tail registers behind their local buffers,
+the latest behind ``clock_tail_40`` with 80.2 ps of clock slew. Against the
+tree stage's 577 ps, the tail gates' nets and local buffers lost about
+170 ps in the route through the store. So insertion is about 743 ps against
+600 ps and flop skew about 274 ps at SS against 100 ps, as bad as
+top_r15_route's (718.3 and 255.6 ps).
+
+Sign-off on a scratch final
+---------------------------
+
+To read the drop with the new bump sources and the timing at sign-off, the
+first ECO's database was finished outside ``make``: ``finish.tcl`` and
+``stream.py`` on ``5_3_eco.odb`` with the arguments of ``make top-final``,
+into a scratch build, without the route ECO and its fill. ``signoff run
+signoff/pbm_top.toml --only power,ir`` and ``--only slack,clocks,electrical``
+then ran on it, each with an output folder of its own. These are figures of
+that scratch final, not of a final built by ``make``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top_r15_route (first ECO)
+     - top_r17_route (first ECO)
+   * - power
+     - pass
+     - pass, each bank counted at the 52.02 mW of bank_r9_route
+   * - static drop, VDD and VSS
+     - 3.74% and 3.65%, one M9 strap fed under each bump
+     - 3.40% and 3.02% (23.8 and 21.1 mV at ``u_bank7``), every strap of
+       the bump's net fed under its pad
+   * - setup at SS
+     - -87.5 ps, 23 endpoints
+     - -92.3 ps, 25 endpoints (``u_qm/u_lists/hub_pointer[6]`` to
+       ``u_qm/pick_pointer[6]``); ``credit_ready`` output -9.4 ps
+   * - hold at SS, TT, FF
+     - -6.4 ps at SS, -5.8 ps at FF
+     - -18.3 ps (5 endpoints), -30.9 ps (14), -35.0 ps (87), the worst
+       ``u_qm/free_index[4]`` to ``u_qm/free_index[5]/SI``
+   * - slew pins at SS, TT, FF
+     - 541, 159, 134
+     - 543, 120, 116 (worst 544.0 ps at ``wire18233/A``)
+
+The drop is now worst at the banks, each 19 to 24 mV, against at most 16 mV
+at the top's own cells. Sign-off draws each bank's current at the centres
+of its M5 supply pins, which lie on one line across the bank (y 446.85 um
+for ``u_bank7``), and the current files show it leaving that line on the
+M9 straps, up to 4.9 mA on a strap near ``u_bank7``, towards bumps 22 to
+28 um above and below. So the remaining drop is mostly in M9 between the
+banks' pin centre lines and the nearest bumps of each net.
+
+Route ECO change
+----------------
+
+The route ECO (bac2699) now moves each scan lockup latch to the nearest top
+flop whose clock comes from ``core_clk`` through no clock gate, and joins
+that flop's leaf net. A scratch session on this run's global-route
+database (placement estimate and the H-tree's SPEF, SS) read the four
+latches at 558.3, 555.5, 525.4 and 567.8 ps with the step, against 557.6,
+574.6, 492.6 and 622.7 ps without it, and every scan path through them met
+setup and hold. The step has not run in a build.
+
+Not run
+-------
+
+The route ECO, a final by ``make``, the full sign-off (routing, antenna,
+DRC, LVS and the rest), ``make checks`` (flat timing, budgets at both
+corners, clock tree, cell shares, scan shift) and the views were not run on
+this layout.
