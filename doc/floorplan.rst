@@ -488,7 +488,10 @@ stitched in 5.4 um bands from the south edge upward. Chain k runs from
 (``DLLx1``), and from there into ``u_bank(2k)``, whose ``scan_out`` feeds
 ``u_bank(2k+1)`` and then ``scan_out[k]`` as the RTL connects them. The
 quarters go to the chains in the order of their banks' x, so the chains to
-banks 0 and 6 take the west half.
+banks 0 and 6 take the west half. Each latch is placed beside its bank's
+``scan_in`` pin, and the route ECO moves it to the nearest top flop whose
+clock comes from ``core_clk`` through no clock gate, on that flop's leaf
+net, so that it is clocked with the top's registers.
 
 Timing views of the bank
 ~~~~~~~~~~~~~~~~~~~~~~~~
