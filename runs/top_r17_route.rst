@@ -196,6 +196,35 @@ M9 straps, up to 4.9 mA on a strap near ``u_bank7``, towards bumps 22 to
 28 um above and below. So the remaining drop is mostly in M9 between the
 banks' pin centre lines and the nearest bumps of each net.
 
+The project's flat checks (``make -f checks/checks.mk check-flat check-clock
+check-budgets`` in the scratch build) on the same final:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reading
+   * - flat timing, func
+     - setup -92.3 ps at SS (TNS -6.11 ns), 150.3 ps at FF; hold -18.3 ps
+       at SS, -35.0 ps at FF (TNS -0.80 ns)
+   * - flat timing, shift
+     - setup met (773.2 ps at SS); hold -18.3 ps at SS, -35.0 ps at FF
+   * - clock tree
+     - insertion 743.2 ps at SS (476.8 ps at FF); flop skew 274.2 ps at SS,
+       157.8 ps at FF; tap spread 3.8 and 12.7 ps; the banks' registers at
+       512.1 to 599.4 ps at SS, the top's at 469.0 to 743.2 ps
+   * - bank budgets, both sides at SS and FF
+     - 2,043 misses over the eight positions; 58 of the 194 rows (port,
+       corner, mode and side, worst position) miss, 14 of them hold-side
+       rows at SS, for example ``u_bank4/rd_desc[35]`` min -36.1 ps at SS
+       func; the worst are ``scan_in`` max in shift (-5,240.9 ps at SS, the
+       lockup latch launching half a cycle late) and ``lk_index`` max
+       -229.3 ps at SS (``u_bank6``)
+
+``budgets.py --derive`` on the same runs (into a scratch file) stopped with
+``no delay takes its value from a budget file``, because the bank's SDC
+states its budgets as values, so no set of budgets was derived.
+
 Route ECO change
 ----------------
 
@@ -211,6 +240,6 @@ Not run
 -------
 
 The route ECO, a final by ``make``, the full sign-off (routing, antenna,
-DRC, LVS and the rest), ``make checks`` (flat timing, budgets at both
-corners, clock tree, cell shares, scan shift) and the views were not run on
-this layout.
+DRC, LVS and the rest), the cell-share, scan-shift and scan-entry checks and
+the views were not run on this layout. The flat checks above ran on the
+scratch final only.
