@@ -187,6 +187,12 @@ that scratch final, not of a final built by ``make``.
    * - slew pins at SS, TT, FF
      - 541, 159, 134
      - 543, 120, 116 (worst 544.0 ps at ``wire18233/A``)
+   * - register clock pins over 60 ps at TT
+     - 22, up to 135.8 ps
+     - 407, up to 128.4 ps (a tail register)
+   * - port skew of ``core_clk`` at SS
+     - passes
+     - 59.5 ps against 51.2 ps (``u_ingress/beat_host[1]``)
 
 The drop is now worst at the banks, each 19 to 24 mV, against at most 16 mV
 at the top's own cells. Sign-off draws each bank's current at the centres
