@@ -384,17 +384,23 @@ where the latency table puts edges 1 and 2, and the input register
 
 Neither OpenROAD's global placer nor its legalizer holds a cell to a plain
 region (a legalized hub once had 4,093 of its 32,807 cells outside it), so the
-placement script puts these registers in place itself, after global placement
-and before any repair. The input register moves to the nearest point of its
-strip. Bit i of the write bus has its pin at the same offset along the pin
-edge of every bank, so the decision and launch registers of bit i stand under
-the middle column's pin of bit i, x = 172.4 um for bit 0 to 291.0 um for the
-last descriptor bit. They fill two bands of twelve rows each, just below and
-just above the spine's centre line, at about half density and clear of the
-pin edges of both bank rows. The inverter that turns each launch register's
-QN into its write-bus bit stands beside it. When the same registers were pulled to the hub's
-nearest edge instead, they stood in a line at the pins of bank 4 and
-overflowed there (run ``top_r5_place``).
+placement script puts these registers in place itself. Bit i of the write bus
+has its pin at the same offset along the pin edge of every bank, so the
+decision and launch registers of bit i stand under the middle column's pin of
+bit i, x = 172.4 um for bit 0 to 291.0 um for the last descriptor bit. They
+fill two bands of twelve rows each, just below and just above the spine's
+centre line, at about half density and clear of the pin edges of both bank
+rows. The inverter that turns each launch register's QN into its write-bus bit
+stands beside it. When the same registers were pulled to the hub's nearest
+edge instead, they stood in a line at the pins of bank 4 and overflowed there
+(run ``top_r5_place``).
+
+These registers are put in place before global placement and held there
+while it runs, so that the placer spreads the rest of the hub around the
+bands. Put in place after it, they landed on the sub-list store, and every one
+of the 241 violations that ``top_r17_route``'s detailed route left lay where
+the bands cross the store's middle, at up to 92% of cell area. The input
+register moves after global placement, to the nearest point of its strip.
 
 The merge register (``merge_data`` and ``merge_desc``, edge 6) is placed the
 same way. The register of bit i stands under the middle column's ``rd_data``
@@ -721,22 +727,23 @@ see more than 60 ps of slew at SS, up to 223 ps, on nets of 150 to 180 um in
 the channels.
 
 The tail pointers of the queue manager's 160 sub-lists (``tail_store``, eleven
-registers behind each ``u_tail_gate``) are placed by bit, so every sub-list's
-registers spread over the whole 44 x 44 um tail storage and all 160 group
-centres fall within a few um of each other. The tree builder moves each gate to
-its group's centre and puts the gated tree's buffers there too. On placement L,
-106 of the gates and 225 ``BUFx12f`` buffers stood in a 10 x 30 um strip at the
-hub's east edge, and the detailed route left 438 of its 506 violations in that
-strip (run ``top_r10_route``). The tree stage therefore places the tail gates
-in a 16 x 10 grid of slots over the middle 90% of the storage and holds them
-there while the tree is built. Each gate is an ``ICGx3``. Without a tree of its
-own the gate drove its eleven registers at up to 280.5 ps of clock slew at TT,
-against sign-off's 60 ps (run ``top_r12_route``), so each gate's net now gets
-a small tree.
-On placement L this left 731 cells in the strip against 1,011, and the global
-route's overflow fell from 1,111 to 707 (run ``top_r11_eco``, a scratch tree
-and global route). Gathering each sub-list's registers instead (placement M)
-did spread the centres, but it scattered the eleven write and read bit nets
+registers behind each ``u_tail_gate``) are placed by bit. The storage's bit
+columns run across its whole width (about 52 x 58 um), so every sub-list's
+registers span that width and all 160 group centres fall within a few um of
+each other. A gate at its group's centre, with its tree's buffers beside it,
+packed 106 gates and 225 ``BUFx12f`` buffers into a 10 x 30 um strip, where
+the detailed route left 438 of its 506 violations (run ``top_r10_route``).
+Gates held in a grid of slots, with local buffers on their nets, drove those
+nets across the storage instead. On the extracted route of ``top_r17_route``
+the tail registers then came up to 743 ps at SS, 144 ps after the banks'
+latest register and 170 ps after the tree stage's estimate.
+
+The tree stage therefore clones each tail gate, one ``ICGx1`` for every group
+of its registers within 20 um, placed at the group's centre. On the placement
+of ``top_r17_route`` the 160 gates became 654, each clocking two or three
+registers over about 16 um, and every copy's clock pin is an ordinary sink of
+the centre root's tree. Gathering each sub-list's registers instead (placement
+M) did spread the centres, but it scattered the eleven write and read bit nets
 over the storage and the global route's overflow rose from 1,111 to 2,730 (run
 ``top_r11_eco``).
 

@@ -86,63 +86,77 @@ set_dont_touch [lmap inst $htree_insts { $inst getName }]
 set_dont_touch [lmap net $htree_nets_all { $net getName }]
 
 # tail clock gates
-# Each sub-list's eleven tail registers lie spread over the whole tail storage,
-# so the centres of all 160 groups coincide. The builder puts every gate and
-# its tree buffers at that centre, where 106 gates and 225 BUFx12f once
-# filled a strip that the detailed route could not clear. The gates stand
-# instead in a grid of slots over the storage, held there while the tree is
-# built. Without a tree of their own, their registers' clock pins read up to
-# 280 ps of slew at TT against 60. A tree of their own put the buffers of
-# all 160 trees at the same centre again (133 BUFx12f in a 10 x 20 um box on
-# top_r15_route, where its detailed route left 333 violations), so each gate's
-# net gets local buffers instead after the register tree.
+# Each sub-list's eleven tail registers are placed by bit, in the storage's bit
+# columns, so they spread over its whole width. One gate's net across the
+# storage put its registers well behind the rest of the top, so each gate is
+# cloned, one copy for every group of its registers within 20 um, at the
+# group's centre. The copies' clock pins are sinks of the register tree.
+set tail_reach [um 20]
 set tail_gates {}
-set xs {}
-set ys {}
 foreach inst [$block getInsts] {
-  if {![string match {u_qm/u_lists/*u_tail_gate/u_cell} [$inst getName]]} {
-    continue
-  }
-  lappend tail_gates [list [$inst getName] $inst]
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
+  if {[string match {u_qm/u_lists/*u_tail_gate/u_cell} [$inst getName]]} {
+    lappend tail_gates $inst
   }
 }
 if {[llength $tail_gates] == 0} {
   error "cts: no tail clock gates in u_qm/u_lists"
 }
-set tail_gates [lmap pair [lsort -index 0 $tail_gates] { lindex $pair 1 }]
-
-# slots over the middle 90% of the storage
-set xs [lsort -integer $xs]
-set ys [lsort -integer $ys]
-set count [llength $xs]
-set low_x [lindex $xs [expr {$count / 20}]]
-set high_x [lindex $xs [expr {$count - 1 - $count / 20}]]
-set low_y [lindex $ys [expr {$count / 20}]]
-set high_y [lindex $ys [expr {$count - 1 - $count / 20}]]
-set columns 16
-set rows [expr {([llength $tail_gates] + $columns - 1) / $columns}]
-set slot_width [expr {($high_x - $low_x) / $columns}]
-set slot_height [expr {($high_y - $low_y) / $rows}]
-set index 0
+set tail_sublists [llength $tail_gates]
 foreach inst $tail_gates {
-  set x [expr {$low_x + ($index % $columns) * $slot_width + $slot_width / 2}]
-  set y [expr {$low_y + ($index / $columns) * $slot_height + $slot_height / 2}]
-  $inst setLocation $x $y
-  $inst swapMaster [$db findMaster [string map {ICGx1_ ICGx3_} [[$inst getMaster] getName]]]
-  incr index
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set copy 0
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] - first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink - x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $tail_reach} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sinks $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$copy]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gclk getName]_copy$copy]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      lappend tail_gates $gate
+    }
+    $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
 }
+global_connect
+pad_store_cells
 detailed_placement
-foreach inst $tail_gates {
-  $inst setPlacementStatus FIRM
-}
-puts [format "cts: %d tail gates in %d x %d slots of %.2f x %.2f um" [llength $tail_gates] $columns $rows \
-  [expr {$slot_width / double($dbu)}] [expr {$slot_height / double($dbu)}]]
+puts "cts: [llength $tail_gates] tail gates for $tail_sublists sub-lists"
 
 # clock gates at their registers
 # The placer leaves a gate near the logic of its enable, up to the width of
@@ -280,16 +294,8 @@ puts "cts: [llength $gated] gated nets and [llength $tail_gates] tail gates"
 clock_tree_synthesis -clk_nets [join [concat [lmap net $region_nets { $net getName }] [list [$ring_net getName]] $gated]] \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
   -obstruction_aware -repair_clock_nets
-foreach inst $tail_gates {
-  $inst setPlacementStatus PLACED
-}
 
-# tail gates' local buffers
 source $::env(FLOW_DIR)/scripts/clock_local.tcl
-set tail_nets [lmap inst $tail_gates { [$inst findITerm GCLK] getNet }]
-add_local_clock_buffers $tail_nets BUFx6f_ASAP7_75t_L clock_tail 40
-global_connect
-detailed_placement
 
 proc register_clock_pins {} {
   set pins {}

@@ -16,10 +16,71 @@ set_global_routing_layer_adjustment $route_layers 0.25
 # one tie cell each driving a 1,000 um net across all eight banks.
 remove_buffers
 
+# Bit i of the write bus has its pin at the same offset along every bank's pin
+# edge. Its decision and launch registers therefore stand under the middle
+# column's pin of bit i, in two bands of twelve rows on either side of the
+# spine's centre line, about half full and clear of both pin edges. Pulled to
+# the hub's edge instead, they packed at the pins of bank 4 and overflowed there.
+# They are put there before global placement and held during it, so that the
+# placer spreads the rest of the hub, the sub-list store among it, around the
+# bands instead of under them.
+set band_cells {}
+set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
+set centre [expr {([$hub_box yMin] + [$hub_box yMax]) / 2}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set middle [$block findInst u_bank1]
+set placed 0
+set inverters 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ingress/(stage|wr)_(data|desc)\\\[([0-9]+)\\\]} [$inst getName] -> stage bus bit]} {
+    continue
+  }
+  set pin [$middle findITerm wr_${bus}\[$bit\]]
+  set x [[$pin getBBox] xMin]
+  set row [expr {$bit % 12}]
+  if {$stage eq "wr"} {
+    set y [expr {round($centre + (2 + $row) * $row_height)}]
+  } else {
+    set y [expr {round($centre - (3 + $row) * $row_height)}]
+  }
+  $inst setLocation $x $y
+  lappend band_cells $inst
+  incr placed
+
+  # The flops have only QN, so the write bus leaves the launch register through
+  # an inverter, which must stand beside it. Left where the global placer
+  # put it, it stretched 552 nets back towards the row 2 channel.
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach load [$output getITerms] {
+    set cell [$load getInst]
+    if {$cell ne $inst && [string match u_ingress/* [$cell getName]] && [regexp {^(INV|CKINV|BUF)} [[$cell getMaster] getName]]} {
+      $cell setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+      lappend band_cells $cell
+      incr inverters
+    }
+  }
+}
+set gate_x [[[$middle findITerm {wr_data[256]}] getBBox] xMin]
+foreach gate {u_ingress/u_stage_gate/u_cell u_ingress/u_launch_gate/u_cell} {
+  [$block findInst $gate] setLocation $gate_x [expr {round($centre)}]
+  lappend band_cells [$block findInst $gate]
+}
+foreach inst $band_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "place: $placed ingress decision and launch registers under the middle column's pins, $inverters output inverters beside them"
+
 # global placement
 pad_store_cells
 global_placement -timing_driven -routability_driven -skip_io -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
+foreach inst $band_cells {
+  $inst setPlacementStatus PLACED
+}
 
 proc region_members_outside {block} {
   set counts {}
@@ -50,54 +111,6 @@ foreach inst [$input getRegionInsts] {
   set y [expr {min(max($y, $y - [$cell yMin] + [$box yMin]), $y - [$cell yMax] + [$box yMax])}]
   $inst setLocation $x $y
 }
-
-# Bit i of the write bus has its pin at the same offset along every bank's pin
-# edge. Its decision and launch registers therefore stand under the middle
-# column's pin of bit i, in two bands of twelve rows on either side of the
-# spine's centre line, about half full and clear of both pin edges. Pulled to
-# the hub's edge instead, they packed at the pins of bank 4 and overflowed there.
-set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
-set centre [expr {([$hub_box yMin] + [$hub_box yMax]) / 2}]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set middle [$block findInst u_bank1]
-set placed 0
-set inverters 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_ingress/(stage|wr)_(data|desc)\\\[([0-9]+)\\\]} [$inst getName] -> stage bus bit]} {
-    continue
-  }
-  set pin [$middle findITerm wr_${bus}\[$bit\]]
-  set x [[$pin getBBox] xMin]
-  set row [expr {$bit % 12}]
-  if {$stage eq "wr"} {
-    set y [expr {round($centre + (2 + $row) * $row_height)}]
-  } else {
-    set y [expr {round($centre - (3 + $row) * $row_height)}]
-  }
-  $inst setLocation $x $y
-  incr placed
-
-  # The flops have only QN, so the write bus leaves the launch register through
-  # an inverter, which must stand beside it. Left where the global placer had
-  # put it, it stretched 552 nets back towards the row 2 channel.
-  set output [[$inst findITerm QN] getNet]
-  if {$output eq "NULL"} {
-    continue
-  }
-  foreach load [$output getITerms] {
-    set cell [$load getInst]
-    if {$cell ne $inst && [string match u_ingress/* [$cell getName]] && [regexp {^(INV|CKINV|BUF)} [[$cell getMaster] getName]]} {
-      $cell setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-      incr inverters
-    }
-  }
-}
-set gate_x [[[$middle findITerm {wr_data[256]}] getBBox] xMin]
-foreach gate {u_ingress/u_stage_gate/u_cell u_ingress/u_launch_gate/u_cell} {
-  [$block findInst $gate] setLocation $gate_x [expr {round($centre)}]
-}
-puts "place: $placed ingress decision and launch registers under the middle column's pins, $inverters output inverters beside them"
 
 # merge registers
 # The global placer put the merge registers and their OR gates in one band
