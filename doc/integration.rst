@@ -214,8 +214,9 @@ bumps`` from the placed grid, and the drop figures hold for this pattern only.
 The static IR drop is split as 2% for the top, from the bumps to the banks'
 supply pins, and 1% inside the bank. The bank passes its 1% (run
 ``bank_r9_route``). With each site feeding only the nearest strap of its net,
-the top read 3.74% on VDD and 3.65% on VSS (run ``top_r15_route``). The sites
-as now written have not been measured on a layout yet.
+the top read 3.74% on VDD and 3.65% on VSS (run ``top_r15_route``). With the
+sites as now written it reads 3.40% and 3.02%, on a final made outside
+``make`` from the first ECO database of ``top_r17_route``.
 
 Port timing
 -----------

@@ -361,7 +361,7 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 153,381 (63%, with banks, global route)
    * - `top_r17_route <top_r17_route.rst>`_
      - pbm_top
-     - 5_3_eco by make at 5ed2cb2 and d325016; route ECO not run
+     - 5_3_eco by make at 5ed2cb2 and d325016; the route ECO by make at db551c8 stopped in its detailed route (DRT-1231)
      - -14.2 (placement), -15.5 (tree), -4.0 (global route), -115.5 (extracted route), -92.3 (after the swaps)
      - -1.54 (placement), -0.19 (tree), 0.00 (global route), -14.02 (extracted route), -0.68 (after the swaps)
      - -0.3 (placement), 0.0 (tree), +5.0 (global route), -35.1 (extracted route, FF)

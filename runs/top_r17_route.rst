@@ -242,10 +242,59 @@ latches at 558.3, 555.5, 525.4 and 567.8 ps with the step, against 557.6,
 574.6, 492.6 and 622.7 ps without it, and every scan path through them met
 setup and hold. The step has not run in a build.
 
+Route ECO by make
+-----------------
+
+``make top-eco-route THREADS=12`` at db551c8 (the stage inputs up to the first
+ECO unchanged since d325016) ran the route ECO on this run's first ECO
+database. Its repairs on the extracted route read:
+
+.. code-block:: text
+
+   eco: 4 scan lockup latches moved to free clock leaves
+   [INFO RSZ-0038] Inserted 146 buffers in 285 nets.
+   after sizing and buffers: setup -18.8 ps (TNS -0.03 ns, 2 endpoints), hold 8.0 ps (0 endpoints), 132 pins over the slew limit
+   [INFO RSZ-0032] Inserted 1130 hold buffers.
+   eco: 2936 nets routed again (2808 changed, 128 stitched on the grid inside a pin)
+
+Its detailed route then stopped in its first optimization iteration, 56 min
+into the stage:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22468.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 30% with 17520 violations.
+   [ERROR DRT-1231] Pin htree_group0_394_first/Y does not have access point
+   Error: eco_route_top.tcl, 343 DRT-1231
+
+``htree_group0_394_first`` is an H-tree buffer at (237.3, 190.1) um, in the
+middle of the band where the ingress registers cross the sub-list store. Its
+output net ``clock_group0_394_feed`` is one of the 32 nets of the tree, all
+FIXED wiring, and none of them has a wire end on the gcell grid inside a pin
+(a scratch read of the first ECO database), so the stitch rule of the route
+ECO does not explain it. Pin access at the stage's start found an access
+point for every pin (``#stdCellPinNoAp = 0``). The cause is not found, so the
+route ECO has no result and no final was made by ``make``.
+
+Bump rows (scratch)
+-------------------
+
+A scratch ``bumps.tcl`` moved the bump rows to 8.5 um plus a multiple of the
+50 um pitch, which puts every bank's pin centre line within 12 um of a row
+(22 um before for the north banks). ``signoff run --only power,ir`` on the
+scratch final read 3.61% on VDD (``u_bank6``) and 3.23% on VSS (``u_bank1``),
+worse than the 3.40% and 3.02% of the rows at 25 um, with 41 and 42 sites
+instead of 46 and 47, as the rows at the die's edges lost their straps. The
+rows were left as they were. The current file shows each bank pin's M5
+carrying about 2 mA over the 0.76 um to the nearest stack at the pins'
+centre line, and each stack about 1.6 mA. That points to the stacks at the
+banks' pin centre lines as well as the M9 to the bumps, but no run has yet
+told the two apart.
+
 Not run
 -------
 
-The route ECO, a final by ``make``, the full sign-off (routing, antenna,
-DRC, LVS and the rest), the cell-share, scan-shift and scan-entry checks and
-the views were not run on this layout. The flat checks above ran on the
-scratch final only.
+A final by ``make``, the full sign-off (routing, antenna, DRC, LVS and the
+rest), the cell-share, scan-shift and scan-entry checks and the views were not
+run on this layout. The flat checks above ran on the scratch final only.
