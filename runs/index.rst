@@ -368,6 +368,15 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 1,267 after the first global route
      - 241 router violations after iteration 12
      - 153,167 (63%, with banks, global route)
+   * - `top_r18_route <top_r18_route.rst>`_
+     - pbm_top
+     - 4_cts by make at 7840a0e; global route running at the landing
+     - -21.7 (placement), -36.8 (tree)
+     - -2.16 (placement), -0.75 (tree)
+     - -0.2 (placement), 0.0 (tree)
+     - not reached
+     - not reached
+     - 153,124 (63%, with banks, tree stage)
    * - `bank_r9_route <bank_r9_route.rst>`_
      - pbm_bank
      - 6_final and views by make at 0d139fa (THREADS=4), then a recorded full sign-off run: SIGNOFF PASS

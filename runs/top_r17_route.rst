@@ -288,9 +288,34 @@ worse than the 3.40% and 3.02% of the rows at 25 um, with 41 and 42 sites
 instead of 46 and 47, as the rows at the die's edges lost their straps. The
 rows were left as they were. The current file shows each bank pin's M5
 carrying about 2 mA over the 0.76 um to the nearest stack at the pins'
-centre line, and each stack about 1.6 mA. That points to the stacks at the
-banks' pin centre lines as well as the M9 to the bumps, but no run has yet
-told the two apart.
+centre line, and each stack about 1.6 mA.
+
+Bank straps (scratch)
+---------------------
+
+To tell the parts of the drop apart, the power grid of the scratch final was
+drawn again from ``pdn_top.tcl`` in a scratch session, once as it is and once
+with the banks' own M8 straps at a 1.6 um pitch (0.2 um apart, twice the
+stacks on each bank pin) instead of 3.2 um. ``signoff run --only power,ir``
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - drawn again as it is
+     - 3.47% (24.3 mV, ``u_bank7``)
+     - 3.02% (21.1 mV, ``u_bank7``)
+   * - bank straps at 1.6 um
+     - 2.53% (17.7 mV, ``u_bank7``)
+     - 2.26% (15.8 mV, ``u_bank6``)
+
+So about 6.6 mV of the drop at ``u_bank7`` lies in the stacks and the M5
+near each bank's pin centre line. The denser straps break the deck's M8.S.8
+rule (1 um between M8 edges of 1 um or more), so they cannot be used as
+drawn. The rest, about 17 mV, lies between the banks' M8 straps and the bumps.
 
 Not run
 -------

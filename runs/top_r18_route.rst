@@ -1,0 +1,80 @@
+top_r18_route: ingress bands held during global placement, cloned tail gates
+=============================================================================
+
+This run lays out the top again on the RTL of 0d139fa, over the banks of
+bank_r9_route, with two changes from top_r17_route (7840a0e):
+
+- the ingress decision and launch registers, with their output inverters and
+  clock gates (1,658 cells), are put in their bands under the middle column's
+  pins before global placement and held there while it runs;
+- the tree stage clones each tail gate, one ``ICGx1`` for every group of its
+  registers within 20 um, at the group's centre, and the tail gates' local
+  buffers are gone.
+
+top_r17_route's detailed route left all 241 of its violations where the bands
+crossed the middle of the sub-list store, and its extracted route put the
+tail registers up to 743 ps at SS, behind ``ICGx3`` gates that drove 53 fF at
+296 ps of slew to their local buffers. The build ran ``make top-eco
+THREADS=12`` in a worktree at 7840a0e, from placement on (synthesis,
+floorplan, power grid and scan were unchanged).
+
+Stages
+------
+
+::
+
+    stage                  time      setup WNS / TNS        hold      notes
+    placement (3_place)    3,498 s   -21.7 ps / -2.16 ns    -0.2 ps   area 151,105 um2 (62%)
+    tree (4_cts)           2,520 s   -36.8 ps / -0.75 ns    0.0 ps    3,894 hold buffers; taps 286.9-291.5 ps at SS
+
+Placement is 7.5 ps worse than top_r17_route's (-14.2 ps, -1.54 ns), with
+the worst path now into ``u_egress/merge_data[324]``. The tree stage made
+650 tail gates for the 160 sub-lists and needed no local clock buffer (no
+register clock pin over 70 ps at SS on the placement estimate, two nets in
+top_r17_route). Its centre root's 6,334 registers came to 471.3 to 582.8 ps
+on that estimate against a target of 514.4 ps. Setup at the tree stage is
+21.3 ps worse than top_r17_route's (-15.5 ps), the worst path into
+``u_qm/read_bank[6]``, and the hold repair placed 3,894 buffers against
+2,721.
+
+Density at placement
+~~~~~~~~~~~~~~~~~~~~
+
+Cell area in 10 um bins (a scratch read of ``3_place.odb``, standard cells
+only), top_r17_route / top_r18_route, in the rows where the bands cross the
+store:
+
+::
+
+    y \ x (um)   200    220    240    250    260    270    280
+    190-200     65/50  61/51  66/49  66/53  68/48  67/51  64/57
+    180-190     51/39  47/36  49/40  57/39  53/41  55/43  53/50
+
+No bin that holds more than 20 um2 of the store is over 60% (four in
+top_r17_route, up to 67.7%), and the fullest such bin is at 52.3%.
+
+Congestion at placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: top_r18_congestion.png
+   :width: 360
+
+``make top-congestion`` on ``3_place.odb`` (a CUGR global route for the map
+only, at two threads). Against ``top_r17_congestion.png``, the dark bins in
+the middle of the hub, where the bands crossed the store, are mostly gone.
+The CUGR route itself is not the flow's global route, and its overflow
+figures are not comparable with the stage's.
+
+Global route
+~~~~~~~~~~~~
+
+The stage's first route reads an overflow of 97 (M6 62, M4 24, M2 11)
+against top_r17_route's 1,267, and before repair setup -162.8 ps and hold
+-20.9 ps (top_r17_route -123.5 ps and -72.4 ps):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             2779737        400476           14.41%             3 /  0 / 62
+   Total         16832400       3862148           22.94%             6 /  0 / 97
+   [INFO GRT-0303] Global routing runtime = 00:11:03
