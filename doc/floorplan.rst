@@ -738,7 +738,7 @@ nets across the storage instead. On the extracted route of ``top_r17_route``
 the tail registers then came up to 743 ps at SS, 144 ps after the banks'
 latest register and 170 ps after the tree stage's estimate.
 
-The tree stage therefore clones each tail gate, one ``ICGx1`` for every group
+The tree stage therefore clones each tail gate, one ``ICGx3`` for every group
 of its registers within 20 um, placed at the group's centre. On the placement
 of ``top_r17_route`` the 160 gates became 654, each clocking two or three
 registers over about 16 um, and every copy's clock pin is an ordinary sink of

@@ -91,6 +91,9 @@ set_dont_touch [lmap net $htree_nets_all { $net getName }]
 # storage put its registers well behind the rest of the top, so each gate is
 # cloned, one copy for every group of its registers within 20 um, at the
 # group's centre. The copies' clock pins are sinks of the register tree.
+# Each copy is an ICGx3, because an ICGx1 gave its two or three registers
+# up to 162 ps of clock slew at SS on the tree stage's estimate.
+set tail_master [$db findMaster ICGx3_ASAP7_75t_R]
 set tail_reach [um 20]
 set tail_gates {}
 foreach inst [$block getInsts] {
@@ -134,8 +137,9 @@ foreach inst $tail_gates {
     }
     if {$copy == 0} {
       set gate $inst
+      $gate swapMaster $tail_master
     } else {
-      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$copy]
+      set gate [odb::dbInst_create $block $tail_master [$inst getName]_copy$copy]
       foreach pin {CLK ENA SE} {
         [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
