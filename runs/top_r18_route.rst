@@ -25,13 +25,13 @@ Stages
 
     stage                  time      setup WNS / TNS        hold      notes
     placement (3_place)    3,498 s   -21.7 ps / -2.16 ns    -0.2 ps   area 151,105 um2 (62%)
-    tree (4_cts)           2,520 s   -36.8 ps / -0.75 ns    0.0 ps    3,894 hold buffers; taps 286.9-291.5 ps at SS
+    tree, ICGx1 copies     2,520 s   -36.8 ps / -0.75 ns    0.0 ps    3,894 hold buffers; taps 286.9-291.5 ps at SS
 
 Placement is 7.5 ps worse than top_r17_route's (-14.2 ps, -1.54 ns), with
 the worst path now into ``u_egress/merge_data[324]``. The tree stage made
-650 tail gates for the 160 sub-lists and needed no local clock buffer (no
-register clock pin over 70 ps at SS on the placement estimate, two nets in
-top_r17_route). Its centre root's 6,334 registers came to 471.3 to 582.8 ps
+650 tail gates for the 160 sub-lists, and its far-register step added no
+local clock buffer (three on two nets in top_r17_route), although the tail
+registers' clock slew was high (below). Its centre root's 6,334 registers came to 471.3 to 582.8 ps
 on that estimate against a target of 514.4 ps. Setup at the tree stage is
 21.3 ps worse than top_r17_route's (-15.5 ps), the worst path into
 ``u_qm/read_bank[6]``, and the hold repair placed 3,894 buffers against
@@ -65,10 +65,28 @@ the middle of the hub, where the bands crossed the store, are mostly gone.
 The CUGR route itself is not the flow's global route, and its overflow
 figures are not comparable with the stage's.
 
+Tail gates' copies
+~~~~~~~~~~~~~~~~~~
+
+A scratch read of the first tree stage's database (placement estimate and
+the H-tree's SPEF, SS, late) put the tail registers where they belong, but
+not their slew:
+
+::
+
+    registers             clock arrival (ps)                    clock slew (ps)
+    tail, 1,760           475.4 to 550.0, median 513.8          12.6 to 161.6, median 73.2, 961 over 70
+    other top, 8,492      469.1 to 587.0, median 509.5          at most 70, one over 60
+
+An ``ICGx1`` is too weak for its two or three registers and their wire, so
+the copies are ``ICGx3`` now (65c7acc), and the run was stopped in its global
+route and started again from the tree stage. The global route figures below
+are of that first attempt, which did not finish.
+
 Global route
 ~~~~~~~~~~~~
 
-The stage's first route reads an overflow of 97 (M6 62, M4 24, M2 11)
+The stopped global route's first route reads an overflow of 97 (M6 62, M4 24, M2 11)
 against top_r17_route's 1,267, and before repair setup -162.8 ps and hold
 -20.9 ps (top_r17_route -123.5 ps and -72.4 ps):
 
