@@ -370,7 +370,7 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 153,167 (63%, with banks, global route)
    * - `top_r18_route <top_r18_route.rst>`_
      - pbm_top
-     - 4_cts by make at 7840a0e; global route running at the landing
+     - 4_cts by make at 7840a0e, again at 65c7acc (ICGx3 copies); global route running at the landing
      - -21.7 (placement), -36.8 (tree)
      - -2.16 (placement), -0.75 (tree)
      - -0.2 (placement), 0.0 (tree)

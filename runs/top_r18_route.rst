@@ -26,6 +26,7 @@ Stages
     stage                  time      setup WNS / TNS        hold      notes
     placement (3_place)    3,498 s   -21.7 ps / -2.16 ns    -0.2 ps   area 151,105 um2 (62%)
     tree, ICGx1 copies     2,520 s   -36.8 ps / -0.75 ns    0.0 ps    3,894 hold buffers; taps 286.9-291.5 ps at SS
+    tree (4_cts)           2,393 s   -36.8 ps / -0.75 ns    0.0 ps    ICGx3 copies; 3,893 hold buffers; taps 286.9-291.5 ps at SS
 
 Placement is 7.5 ps worse than top_r17_route's (-14.2 ps, -1.54 ns), with
 the worst path now into ``u_egress/merge_data[324]``. The tree stage made
@@ -77,6 +78,17 @@ not their slew:
     registers             clock arrival (ps)                    clock slew (ps)
     tail, 1,760           475.4 to 550.0, median 513.8          12.6 to 161.6, median 73.2, 961 over 70
     other top, 8,492      469.1 to 587.0, median 509.5          at most 70, one over 60
+
+The tree stage again with ``ICGx3`` copies (65c7acc), read the same way:
+
+::
+
+    registers             clock arrival (ps)                    clock slew (ps)
+    tail, 1,760           480.5 to 522.8, median 497.5          10.1 to 58.6, median 29.5
+    other top, 8,492      469.1 to 587.4, median 509.5          at most 62.3, one over 60
+
+Setup, hold and the taps at the tree stage came out as with the ``ICGx1``
+copies.
 
 An ``ICGx1`` is too weak for its two or three registers and their wire, so
 the copies are ``ICGx3`` now (65c7acc), and the run was stopped in its global
