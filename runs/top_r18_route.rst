@@ -108,3 +108,8 @@ against top_r17_route's 1,267, and before repair setup -162.8 ps and hold
    M6             2779737        400476           14.41%             3 /  0 / 62
    Total         16832400       3862148           22.94%             6 /  0 / 97
    [INFO GRT-0303] Global routing runtime = 00:11:03
+
+The global route after the tree stage with ``ICGx3`` copies read the same
+first-route overflow of 97 (max 5 horizontal, 1 vertical), and setup
+-169.4 ps and hold -32.3 ps before its repair. It was still repairing at the
+landing.
