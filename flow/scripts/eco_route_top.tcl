@@ -340,7 +340,23 @@ foreach inst [$block getInsts] {
   }
 }
 set drc_file $out_dir/reports/${stage}_drc.rpt
+# The tree's nets are special nets while the router runs, as they are in the
+# first detailed route, where the tree is still special wiring: the router
+# keeps their shapes as fixed obstacles and leaves them alone. As routed nets,
+# the router repairs them window by window and needs, inside each window, an
+# access point of every pin that their wiring meets there. The tree's wiring
+# meets a cell pin where the tree script puts it, not at one of the router's
+# access points: on top_r17_route, htree_group0_394_first/Y has its via at
+# x = 238.275 um on the pin's right bar and its preferred access point at
+# x = 237.681 um, with a gcell line at 238.260 um between them, and that
+# route ECO stopped with DRT-1231 on this pin.
+dict for {name shapes} $htree_shapes {
+  [$block findNet $name] setSpecial
+}
 detailed_route -output_drc $drc_file -droute_end_iter 16 -verbose 1 -or_seed 1
+dict for {name shapes} $htree_shapes {
+  [$block findNet $name] clearSpecial
+}
 
 # The tree must come out of the route as it went in.
 set moved {}
