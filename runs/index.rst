@@ -370,13 +370,13 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 153,167 (63%, with banks, global route)
    * - `top_r18_route <top_r18_route.rst>`_
      - pbm_top
-     - 4_cts by make at 7840a0e, again at 65c7acc (ICGx3 copies); global route running at the landing
-     - -21.7 (placement), -36.8 (tree)
-     - -2.16 (placement), -0.75 (tree)
-     - -0.2 (placement), 0.0 (tree)
-     - not reached
-     - not reached
-     - 153,124 (63%, with banks, tree stage)
+     - 4_cts by make at 7840a0e, again at 65c7acc (ICGx3 copies); 5_3_eco by make at 80e6c44
+     - -21.7 (placement), -36.8 (tree), +0.6 (global route), -72.3 (extracted route), -55.8 (after the swaps)
+     - -2.16 (placement), -0.75 (tree), 0.00 (global route), -5.85 (extracted route), -0.87 (after the swaps)
+     - -0.2 (placement), 0.0 (tree), +5.0 (global route), -6.9 (extracted route)
+     - 97 after the first global route
+     - 0 router violations after iteration 7
+     - 153,327 (63%, with banks, global route)
    * - `bank_r9_route <bank_r9_route.rst>`_
      - pbm_bank
      - 6_final and views by make at 0d139fa (THREADS=4), then a recorded full sign-off run: SIGNOFF PASS

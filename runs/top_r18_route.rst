@@ -111,5 +111,57 @@ against top_r17_route's 1,267, and before repair setup -162.8 ps and hold
 
 The global route after the tree stage with ``ICGx3`` copies read the same
 first-route overflow of 97 (max 5 horizontal, 1 vertical), and setup
--169.4 ps and hold -32.3 ps before its repair. It was still repairing at the
-landing.
+-169.4 ps and hold -32.3 ps before its repair. ``make top-eco THREADS=12``
+at 80e6c44 then ran the stages below from the global route on.
+
+::
+
+    stage                  time      setup WNS / TNS        hold      notes
+    global route (5_1)     5,065 s   +0.6 ps / 0.0 ns       +5.0 ps   first route overflow 97; after the first repair round -30.8 ps, +1.7 ps
+    detailed route (5_2)   5,081 s                                    0 violations after iteration 7 (40,381 after iteration 0)
+    extraction (5_3)          93 s
+    threshold ECO (5_3)      143 s   -55.8 ps / -0.87 ns    -6.9 ps   on the extracted route; before it -72.3 ps / -5.85 ns, -6.9 ps
+
+The global route's figures are on its own estimate (``5_1_groute.rpt``). Its
+last incremental route ends with 97 overflows (M6 52, M4 25, M2 19, M7 1),
+4 slew pins (worst 534.3 ps on ``u_column1_merge/wire13854/A``).
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The route met the deck's rules in the router's own check after eight
+iterations (0 to 7) of the twelve it may run, and ``check_antennas`` found no
+net or pin violation (``5_2_droute.rpt``). The counts after each iteration:
+
+::
+
+    iteration   0       1       2      3     4    5    6    7
+    violations  40,381  11,132  9,564  515   73   35   35   0
+
+top_r17_route's route still held 241 violations after 13 iterations, all
+where the bands crossed the sub-list store.
+
+Threshold ECO
+~~~~~~~~~~~~~
+
+On the extracted route (``5_3_eco.rpt``) setup read -72.3 ps (TNS -5.85 ns,
+302 endpoints) and hold -6.9 ps (393 endpoints) before the ECO. The tap trim
+swapped one tree cell and brought the tap spread at SS from 7.3 to 4.0 ps,
+with the banks' taps at 293.7 to 297.7 ps at SS and 187.3 to 203.5 ps at FF.
+Six setup rounds put 994 cells on a faster threshold and one hold round 347
+on a slower one, with no cell added or moved and no wire changed:
+
+::
+
+    after: setup -55.8 ps (TNS -0.87 ns, 45 endpoints), hold -6.9 ps (51 endpoints)
+    SL cells 4,494 of 76,135 (limit 18,272)
+    353 pins over the 320 ps slew limit at SS, worst 502.6 ps on wire18182/A
+
+The slew pins are on long wires' repeaters, and the route ECO repairs them.
+
+.. image:: top_r18_route.png
+   :width: 480
+
+The routed top (``flow/image.py`` on a DEF of ``5_2_route.odb``, routed
+wires shown).
+
