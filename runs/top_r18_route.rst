@@ -159,6 +159,70 @@ on a slower one, with no cell added or moved and no wire changed:
 
 The slew pins are on long wires' repeaters, and the route ECO repairs them.
 
+Route ECO
+~~~~~~~~~
+
+``make top-eco-route THREADS=12`` at fad8b20, which keeps the H-tree nets
+special nets while the detailed router runs, took 4,541 s. On the estimate
+of the rerouted nets (``5_4_eco_route.rpt``):
+
+::
+
+    before: setup -55.8 ps (TNS -0.87 ns, 45 endpoints), hold -8.4 ps (401 endpoints), 353 pins over the slew limit
+    after sizing and buffers: setup -9.7 ps (TNS -0.01 ns, 1 endpoints), hold 8.0 ps (0 endpoints), 108 pins over the slew limit
+    eco: 2555 nets routed again (2439 changed, 116 stitched on the grid inside a pin)
+    eco: 0 H-tree nets with changed wires
+    eco: 0 routing violations left
+
+The repair added 114 slew buffers, 31 setup buffers and 133 hold buffers and
+resized 208 cells. The four scan lockup latches moved to free clock leaves
+and no local clock buffer was needed. The detailed route ran through
+iteration 1, where top_r17_route's stopped with DRT-1231, and met the
+router's own check after iteration 7:
+
+::
+
+    iteration   0       1      2      3    4   5  6  7
+    violations  15,550  2,256  1,386  157  20  8  5  0
+
+Final
+~~~~~
+
+``make top-final`` (finish 249 s, stream 22 s) wrote ``6_final.gds``. Its
+report on the extracted final (``6_final.rpt``) reads setup -205.9 ps at SS
+(TNS -3.87 ns) and hold +5.4 ps, against -9.7 ps on the route ECO's
+estimate. The same report gives ``core_clk`` a setup skew of 420.3 ps, from
+652.5 ps at ``u_qm/wr_valid[7]`` to 256.9 ps at ``u_bank7/core_clk``.
+
+The worst path, read with ``report_checks`` on the final and its SPEF, runs
+from ``u_qm/u_lists/later_sublist_hit[2]`` to ``u_qm/u_lists/later_tail[1]``.
+Its launch clock is 534.6 ps and its capture clock 476.8 ps at SS. 387.4 ps
+of it is the stage from ``u_qm/u_lists/load_slew26994`` (a BUFx16f driving
+66.5 fF) to ``u_qm/u_lists/_16465_``. That buffer's net, ``net26992``, has
+its 18 pins between y = 202.5 and 221.4 um, and its routed wire runs down to
+y = 133.6 um, about 70 um south of the lowest pin and back. The route ECO
+routed that net again. The cause of the detour, in the ECO's global route or
+its detailed route, has not been read.
+
+Sign-off readings
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pbm_top.toml --only slack,clocks,electrical,power
+--out build/signoff/top_r18_timing -j 4`` on that final:
+
+::
+
+    OPEN  slack        35 of 36 items passed, 518 s
+            fail setup/func/SS: -0.20592 ns, u_qm/u_lists/later_sublist_hit[2]$_DFF_P_/QN to u_qm/u_lists/later_tail[1]$_DFF_P_/D; 54 of 26474 endpoints miss, by 3.858 ns in all
+    OPEN  electrical   7 of 13 items passed, 517 s
+            fail slew/func/SS: 202 pins over; worst u_qm/u_lists/_15408_/B2 0.6896 ns (at most 0.32)
+            fail slew/func/TT: 153 pins over; fail slew/func/FF: 137 pins over (shift the same)
+    PASS  power        4 of 4 items passed, 580 s
+
+Every hold item passes, at every corner and in both modes. The clocks check
+had not finished at the landing. Routing, DRC, LVS, IR and the other checks
+have not been run on this final.
+
 .. image:: top_r18_route.png
    :width: 480
 
