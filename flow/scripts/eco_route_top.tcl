@@ -324,6 +324,16 @@ foreach net [$block getNets] {
   }
 }
 
+# The global router counts each routed wire as used capacity from the start
+# of the incremental route, and gives that capacity back only for a net it
+# routes again while the net still has its wire. On top_r18_route the wires
+# were taken off first, so the old wires of the 2,555 nets stayed counted
+# beside their new routes, all in the sub-list store where the repairs are
+# densest: u_qm/u_lists/net26992, 18 pins within 40 um, got guides running
+# 70 um south and back, 283.7 um of wire, and its sinks read 682 ps of slew.
+# So the global route ends first, and the wires left on the other touched
+# nets go after it.
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/${stage}_congestion.rpt
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -331,7 +341,6 @@ dict for {name net} $touched {
   }
 }
 tee -append -file $report [list puts "eco: [dict size $touched] nets routed again ($changed_nets changed, $split stitched on the grid inside a pin)"]
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/${stage}_congestion.rpt
 
 # Stale preferred access points made the router abort in its write-back.
 foreach inst [$block getInsts] {
@@ -350,10 +359,83 @@ set drc_file $out_dir/reports/${stage}_drc.rpt
 # x = 238.275 um on the pin's right bar and its preferred access point at
 # x = 237.681 um, with a gcell line at 238.260 um between them, and that
 # route ECO stopped with DRT-1231 on this pin.
-dict for {name shapes} $htree_shapes {
-  [$block findNet $name] setSpecial
+# The router reads a special net's shapes from its special wiring only, so
+# each tree net also gets a copy of its routed wiring as special wiring while
+# the router runs. Without it, top_r18_route's route ECO could not see the
+# tree, and sign-off's LVS found its wires shorted to clock_group0_394_feed,
+# clock_group0_82_feed and clock_trunk. A wire's patch rectangles are read
+# from the wire's data: the RECT entry holds the offset of the low x, and the
+# three operands after it the offsets of the low y, high x and high y, from
+# the point before it.
+proc special_copy {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set counts [dict create boxes 0 vias 0 patches 0]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        dict incr counts vias
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        dict incr counts boxes
+      }
+    }
+  }
+  set offsets {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  set patch 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lassign $point x y
+      lassign [lindex $offsets $patch] x1 y1 x2 y2
+      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      incr patch
+    }
+  }
+  if {$patch != [llength $offsets]} {
+    error "eco_route_top: [$net getName] has [llength $offsets] patch entries and $patch decoded patches"
+  }
+  dict set counts patches $patch
+  return [list $swire $counts]
 }
+set swires {}
+set copied [dict create boxes 0 vias 0 patches 0]
+dict for {name shapes} $htree_shapes {
+  set net [$block findNet $name]
+  lassign [special_copy $net] swire counts
+  lappend swires $swire
+  dict for {key value} $counts {
+    dict incr copied $key $value
+  }
+  $net setSpecial
+}
+tee -append -file $report [list puts "eco: [dict size $htree_shapes] tree nets held as special wiring while the router runs ([dict get $copied boxes] wires, [dict get $copied vias] vias, [dict get $copied patches] patches)"]
 detailed_route -output_drc $drc_file -droute_end_iter 16 -verbose 1 -or_seed 1
+foreach swire $swires {
+  odb::dbSWire_destroy $swire
+}
 dict for {name shapes} $htree_shapes {
   [$block findNet $name] clearSpecial
 }
