@@ -179,7 +179,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash $(TOP)/5_2_route.odb
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_2_route.odb ECO_STAGE=5_3_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco_top.tcl,$(TOP)/logs/5_3_eco.log)
 
 # Buffers and sizing that the swaps cannot give, with only the nets that they touch routed again.
-$(eval $(call stamp,$(TOP)/5_4_eco_route,$(TOP)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_route_top.tcl $(FLOW_DIR)/scripts/clock_local.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/5_4_eco_route,$(TOP)/5_3_eco.hash $(COMMON) $(FLOW_DIR)/config/pbm_top.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_route_top.tcl $(FLOW_DIR)/scripts/clock_local.tcl $(FLOW_DIR)/scripts/clock_ports.tcl $(FLOW_DIR)/sdc/pbm_top.sdc,$(THREADS)))
 $(TOP)/5_4_eco_route.odb: $(TOP)/5_4_eco_route.hash $(TOP)/5_3_eco.odb
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views SPEF_OUT=$(TOP)/5_4_eco_route_before.spef DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_3_eco.odb $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl,$(TOP)/logs/5_4_extract.log)
 	$(call run,BANK_VIEWS_DIR=$(BANK)/views DESIGN=pbm_top OUT_DIR=$(TOP) IN_ODB=$(TOP)/5_3_eco.odb ECO_STAGE=5_4_eco_route $(OPENROAD) $(FLOW_DIR)/scripts/eco_route_top.tcl,$(TOP)/logs/5_4_eco_route.log)

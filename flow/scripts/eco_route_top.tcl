@@ -213,6 +213,20 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 set local_buffers [add_local_clock_buffers [slow_clock_nets $register_pins 70.0] BUFx6f_ASAP7_75t_L clock_local 30]
 tee -append -file $report [list puts "eco: [llength $local_buffers] local clock buffers"]
 
+# port registers
+# A clock gate whose port registers come more than 0.6 of sign-off's limit
+# (5% of the period) before the mean arrival gets delay buffers after it
+# (see clock_ports.tcl). The margin leaves room for the rerouted nets and
+# for sign-off's own extraction, which read the same registers about 36 ps
+# later than the flow's timer on top_r18_route's first final, all by nearly
+# the same amount.
+source $::env(FLOW_DIR)/scripts/clock_ports.tcl
+set port_pins [port_register_pins core_clk $register_pins]
+set period [get_property [get_clocks core_clk] period]
+set port_buffers [delay_early_gates $register_pins $port_pins [expr {0.6 * 0.05 * $period}] \
+  BUFx4f_ASAP7_75t_L clock_port_delay $report]
+tee -append -file $report [list puts "eco: [llength $port_buffers] clock delay buffers after gates of early port registers"]
+
 # repairs
 # The margins cover the rerouted nets' final wires and flat timing, which read
 # hold inside a bank a few ps worse than the bank alone.
