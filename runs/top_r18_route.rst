@@ -219,9 +219,105 @@ Sign-off readings
             fail slew/func/TT: 153 pins over; fail slew/func/FF: 137 pins over (shift the same)
     PASS  power        4 of 4 items passed, 580 s
 
-Every hold item passes, at every corner and in both modes. The clocks check
-had not finished at the landing. Routing, DRC, LVS, IR and the other checks
-have not been run on this final.
+Every hold item passes, at every corner and in both modes.
+
+A full ``signoff run signoff/pbm_top.toml -j 8`` then ran on a copy of the
+same final, from a worktree of the project at 5dbff3b outside the checkout
+(so its lock check had nothing to compare, and read N/A). It took 4,910 s:
+
+::
+
+    PASS  size, placement, design, structure, grid, crossings, equiv, bench, coverage, macros, rtl,
+          gatesim, power, parasitics, corners, exceptions, constrained, sdc, mutants, levels, goals
+    OPEN  slack        35 of 36 items passed (setup/func/SS -205.9 ps, as above)
+    OPEN  electrical   7 of 13 items passed (202 / 153 / 137 slew pins at SS / TT / FF)
+    OPEN  clocks       15 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.054744 ns (at most 0.0512), u_egress/output_data[179]$_SDFF_PP1_/CLK at 0.4314, mean 0.4861; 337 of 1099 port registers over
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 3 shorts: clock_group0_394_feed to net17291 to net26212 to net26275, clock_trunk to net27077, clock_group0_82_feed to net15050
+    OPEN  routing      4 of 11 items passed (0 of 82,269 signal nets open)
+            fail shorts: 12 shorts: clock_trunk to net27077 on M3 at 247.725 189.594 um, clock_group0_82_feed to net15050 on M6 at 226.212 191.808 um, ...
+            fail rules: Short M6 13, Metal_Spacing M6 14, Short M3 1, Metal_Spacing M2 1, Cut_Spacing V2 1, Lef58EolKeepOut M2 1
+    OPEN  drc          3 of 5 items passed (258 rules run)
+            fail rule/M6.AUX.3: 14 of 'M6 may not bend' at (287.94, 192.48) in pbm_top, ...
+            fail rule/V2.S.1: 1 at (247.73, 189.60) in pbm_top
+    OPEN  ir           0 of 2 items passed (3.399% on VDD, 3.021% on VSS, at u_bank7)
+    FAIL  record       15 of 19 items passed (cell area, exceptions 9 against 8 recorded, excepted endpoints, setup slack)
+
+Every routing, DRC and LVS marker is on the H-tree: on the M6 line of
+``clock_group0_394_feed`` at y = 192.5 um, on ``clock_group0_82_feed`` and on
+``clock_trunk``. The route ECO had made the tree's nets special while the
+router ran, and the router reads a special net's shapes from its special
+wiring only, while the tree had been rewritten as routed wiring after the
+first detailed route. So the ECO's router did not see the tree and routed
+other nets over it.
+
+The clocks check's only miss is the output registers behind
+``u_egress/u_output_gate``: its 13 leaf buffers put their 555 registers at
+431.4 to 438.2 ps at SS (a scratch read of the check's own arrivals), while
+the mean over all registers is 486.1 ps. Every clock pin meets the 60 ps slew
+limit at TT (worst 52.5 ps).
+
+The detour of the worst path's net comes from the ECO's global route: the
+guides that it saved for ``net26992`` run from y = 215 um down to 133.4 um and
+back. The global router counts each routed wire's tracks as used from the
+start of the incremental route, and frees them only for a net that it routes
+again while the net still has its wire. The ECO took the touched nets' wires
+off before the incremental route ended, so the 2,555 old wires stayed counted
+beside their new routes, in the store where the repairs are densest. A
+scratch survey of wire length against each net's pin bounding box found 27
+of the rerouted nets over 1.5 times a Steiner estimate, by 2,173 um in all.
+
+Route ECO, second run
+~~~~~~~~~~~~~~~~~~~~~
+
+At 678aad8 the route ECO ends its incremental global route before the
+touched nets lose their wires, and gives each tree net a copy of its routed
+wiring as special wiring while the detailed router runs (31 nets: 351 wires,
+401 vias and 40 patch rectangles, removed after the route). ``make
+top-eco-route THREADS=12`` and ``make top-final THREADS=12`` ran again from
+the same threshold ECO database, in a worktree at 678aad8. The route ECO
+took 4,075 s; its repairs were the same as the first run's (-9.7 ps, hold
++8.0 ps, 108 slew pins on the estimate), its global route ended with no
+congestion warning (the first run's gave GRT-0115), and its detailed route
+met the router's own check after iteration 8, with the tree unchanged:
+
+::
+
+    iteration   0       1      2      3    4   5   6   7   8
+    violations  13,367  2,258  1,733  268  73  19  17  17  0
+
+The same scratch survey finds 5 rerouted nets over 1.5 times their estimate,
+by 261 um in all (27 and 2,173 um in the first run), and ``net26992`` now
+has 74.3 um of wire (283.7 um). The final (finish 196 s, stream 17 s) reads
+setup -52.6 ps at SS (TNS -0.49 ns) and hold +4.5 ps in ``6_final.rpt``.
+
+``signoff run signoff/pbm_top.toml --only routing,lvs,slack,electrical -j
+4`` ran on a copy of that final, from a worktree at 678aad8 (a DRC run on
+the same copy was stopped after 110 of its 500 windows, to free the cores
+for the next route ECO):
+
+::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.052613 ns, u_admit/dec_queue[4]$_SDFF_PP0_/QN to u_qm/g_bank[0].u_mirror/stall$_SDFF_PP0_/D; 22 of 26474 endpoints miss, by 0.4687 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 114 pins over; worst wire18182/A 0.503 ns (at most 0.32) (93 at TT, 91 at FF)
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row pbm_top:lvs: remove the row
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row pbm_top:routing: remove the row
+
+LVS finds no short and no open, and the routing check no marker, so their
+pending rows were stale. The worst
+path launches at 531.7 ps and is captured at 414.5 ps: the registers of
+``u_qm/g_bank[0].u_mirror`` are on an early leaf, and the route ECO's
+estimate had read the same path within 9.7 ps. The worst slew pins are the
+inputs of repeaters at the far end of two-pin nets that cross a bank column,
+for example ``max_length2778`` at y = 248.4 um to ``wire18182`` at
+y = 376.7 um. The first detailed route laid such nets at about twice their
+pins' distance (``u_column1_merge/net19883``: 128.0 um apart, 277.9 um of
+wire), and the route ECO did not route them again.
 
 .. image:: top_r18_route.png
    :width: 480
