@@ -370,12 +370,12 @@ uncertainty. Hold is at FF. Area is cells, taps and macros.
      - 153,167 (63%, with banks, global route)
    * - `top_r18_route <top_r18_route.rst>`_
      - pbm_top
-     - 4_cts by make at 7840a0e, again at 65c7acc (ICGx3 copies); 5_3_eco by make at 80e6c44; route ECO and 6_final by make at fad8b20
-     - -21.7 (placement), -36.8 (tree), +0.6 (global route), -72.3 (extracted route), -55.8 (after the swaps), -9.7 (route ECO estimate), -205.9 (final, sign-off)
-     - -2.16 (placement), -0.75 (tree), 0.00 (global route), -5.85 (extracted route), -0.87 (after the swaps), -0.01 (route ECO estimate), -3.86 (final, sign-off)
-     - -0.2 (placement), 0.0 (tree), +5.0 (global route), -6.9 (extracted route), +8.0 (route ECO estimate), all hold items pass (final, sign-off)
+     - 4_cts by make at 7840a0e, again at 65c7acc (ICGx3 copies); 5_3_eco by make at 80e6c44; route ECO and 6_final by make at fad8b20, again at 678aad8 and at 6ffe755 (the build's)
+     - -21.7 (placement), -36.8 (tree), +0.6 (global route), -72.3 (extracted route), -55.8 (after the swaps), -9.7 (route ECO estimate), -205.9 (fad8b20 final, sign-off), -52.6 (678aad8 final, sign-off), -78.0 (6ffe755 final, sign-off)
+     - -2.16 (placement), -0.75 (tree), 0.00 (global route), -5.85 (extracted route), -0.87 (after the swaps), -0.01 (route ECO estimate), -3.86 (fad8b20 final), -0.47 (678aad8 final), -1.01 (6ffe755 final, sign-off)
+     - -0.2 (placement), 0.0 (tree), +5.0 (global route), -6.9 (extracted route), +8.0 (route ECO estimate), all hold items pass (each final, sign-off)
      - 97 after the first global route
-     - 0 router violations after iteration 7, and 0 after the route ECO's iteration 7
+     - 0 router violations after iteration 7, and 0 after the route ECO's iteration 7 (fad8b20) or 8 (678aad8, 6ffe755); sign-off's routing check passes on the 6ffe755 final and found 12 shorts to the H-tree on the fad8b20 final
      - 153,327 (63%, with banks, global route)
    * - `bank_r9_route <bank_r9_route.rst>`_
      - pbm_bank

@@ -20,16 +20,16 @@ pbm_top,bench_credit_to_beat_cycles,7
 pbm_top,bench_egress_cells_per_cycle,1
 pbm_top,bench_ingress_cells_per_cycle,1
 pbm_top,bench_single_queue_cells_per_cycle,1
-pbm_top,cell_area_um2,12759.9
+pbm_top,cell_area_um2,13115.9
 pbm_top,core_area_um2,244359
 pbm_top,die_area_um2,246501
-pbm_top,excepted_endpoints,592
-pbm_top,exceptions,8
-pbm_top,hold_slack_ns,-0.014267
+pbm_top,excepted_endpoints,600
+pbm_top,exceptions,9
+pbm_top,hold_slack_ns,0.007078
 pbm_top,max_delays_ns,1
 pbm_top,period_ns,1.024
-pbm_top,power_mw,469.107
-pbm_top,setup_slack_ns,-0.160621
-pbm_top,synth_cells,48952
-pbm_top,timed_endpoints,53136
-pbm_top,wire_length_um,2.24565e+06
+pbm_top,power_mw,468.07
+pbm_top,setup_slack_ns,-0.077978
+pbm_top,synth_cells,49175
+pbm_top,timed_endpoints,54116
+pbm_top,wire_length_um,2.23038e+06

@@ -319,6 +319,114 @@ y = 376.7 um. The first detailed route laid such nets at about twice their
 pins' distance (``u_column1_merge/net19883``: 128.0 um apart, 277.9 um of
 wire), and the route ECO did not route them again.
 
+Route ECO, third run
+~~~~~~~~~~~~~~~~~~~~
+
+At 6ffe755 the route ECO also puts delay buffers after a clock gate whose
+port registers come early (``flow/scripts/clock_ports.tcl``). ``make
+top-eco-route THREADS=12`` took 4,599 s and ``make top-final THREADS=12``
+204 s, in a worktree at 6ffe755, from the same threshold ECO database. The
+build's ``5_4_eco_route`` and ``6_final`` are this run's. From
+``5_4_eco_route.rpt``:
+
+::
+
+    clock_ports: 1095 port registers, mean clock arrival 524.5 ps at SS over 10252 registers, trigger 30.7 ps
+    clock_ports: u_egress/u_output_gate/u_cell, 555 port registers at 466.1 to 473.2 ps, 0 buffers
+    clock_ports: u_egress/u_output_gate/u_cell, 555 port registers at 506.1 to 513.3 ps, 3 buffers
+    eco: 3 clock delay buffers after gates of early port registers
+    after sizing and buffers: setup -9.7 ps (TNS -0.01 ns, 1 endpoints), hold 8.0 ps (0 endpoints), 108 pins over the slew limit
+    eco: 1453 nets routed again (1337 changed, 116 stitched on the grid inside a pin)
+    eco: 31 tree nets held as special wiring while the router runs (351 wires, 401 vias, 40 patches)
+    eco: 0 H-tree nets with changed wires
+    eco: 0 routing violations left
+
+::
+
+    iteration   0       1      2      3    4   5   6  7  8
+    violations  13,078  2,184  1,706  215  18  12  6  6  0
+
+The scratch survey finds 5 rerouted nets over 1.5 times their estimate, by
+253 um in all, none of them in the sub-list store. The final's report reads
+setup -78.0 ps at SS (TNS -1.04 ns) and hold +4.4 ps. Its worst path is the
+second run's, with the same cells and clock arrivals within 0.1 ps; the difference is in
+the rerouted wires of the store, where ``u_qm/u_lists/_28395_`` (an OR5x2)
+went from 136.8 to 155.7 ps and ``fanout2209`` from 70.9 to 76.7 ps. So the
+route ECO's estimate of a rerouted net in the store can be out by 20 ps or
+more from one route to the next, and the repair's 10 ps setup margin does
+not cover it.
+
+Sign-off of the final
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pbm_top.toml --record -j 8`` on the build's final
+(6ffe755), from the checkout, took 4,520 s:
+
+::
+
+    PASS  lock, size, placement, design, structure, crossings, grid, equiv, bench, coverage, macros, rtl, gatesim,
+          parasitics, corners, power, exceptions, constrained, sdc, mutants, levels, goals
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.077978 ns, u_admit/dec_queue[4]$_SDFF_PP0_/QN to u_qm/g_bank[0].u_mirror/stall$_SDFF_PP0_/D; 33 of 26474 endpoints miss, by 1.012 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 114 pins over; worst wire18182/A 0.503 ns (at most 0.32) (93 at TT, 91 at FF; shift the same)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.399 % (at most 2), 23.8 mV at u_bank7 (238.092, 446.85)
+            fail drop/VSS: 3.0206 % (at most 2), 21.1 mV at u_bank7 (237.9, 446.843)
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row pbm_top:clocks: remove the row
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pbm_top (not signed off): 25 passed; failed: clocks; open: ir, slack, electrical
+
+Every hold item passes. The clocks check failed only on its stale pending
+row: the port skew at SS now passes, with the egress output registers
+behind their three delay buffers. The row was removed and the check ran
+again alone (``--only clocks --out build/signoff/top_final_clocks -j 3``):
+PASS, 16 of 16 items in 3,403 s, with the port skew of
+``core_clk`` at 35.4 ps at SS (at most 51.2 ps; 54.7 ps on the first
+final), 28.9 ps at TT and 39.7 ps at FF, and the worst clock pin slew
+51.9 ps at TT. The recorded figures moved from top_r17_route's: cell area
+13,115.9 um2 (12,759.9), setup -78.0 ps (-160.6 ps), hold +7.1 ps
+(-14.3 ps), and 9 timing exceptions over 600 endpoints (8 over 592); the
+ninth is the false setup path on the banks' ``scan_in`` pins in func
+(15e1ca1), which the exceptions check passes.
+
+The project's checks, ``make checks THREADS=4`` on the same final
+(``build/checks``):
+
+::
+
+    FAIL: flat timing slow func: negative slack (setup wns -78.0 ps tns -2251.8 ps, hold wns 14.2 ps tns 0.0 ps)
+    PASS: flat timing fast func: setup wns 110.5 ps tns 0.0 ps, hold wns 7.1 ps tns 0.0 ps
+    PASS: flat timing slow shift: setup wns 783.4 ps tns 0.0 ps, hold wns 12.5 ps tns 0.0 ps
+    PASS: flat timing fast shift: setup wns 890.6 ps tns 0.0 ps, hold wns 7.1 ps tns 0.0 ps
+    FAIL: clock tree: slow func: insertion delay 652.2 ps above 600 ps; slow func: flop skew 177.1 ps above 100 ps; fast func: flop skew 136.2 ps above 100 ps
+    FAIL: budgets: 1314 misses, first: slow func u_bank0/offer_valid: min -8.3 ps against 0.0
+    PASS: cells bank: hold 5.53% of area, SLVT 0.31% of 18732 cells
+    PASS: cells top: hold 2.85% of area, SLVT 6.00% of 76673 cells
+    PASS: scan bank: 1 chains shift intact (scan_in 3427)
+    PASS: scan top: 4 chains shift intact (scan_in[0] 9414, scan_in[1] 9414, scan_in[2] 9414, scan_in[3] 9414)
+    PASS: scan entry: with scan_en low every bank's first scan flop takes D, never scan_in
+
+The tree's tap spread is 3.8 ps at SS and 16.3 ps at FF. The top's registers
+run from 475.1 to 652.2 ps at SS and the banks' from 500.4 to 587.3 ps; the
+latest register is ``u_qm/wr_valid[7]`` and the earliest
+``u_qm/u_choice/free_cells[7][0]``. The budget misses fall in 44 of the 194
+port, corner, mode and side rows (58 on top_r17_route's final): max-side
+misses at SS on the banks' data ports, led by ``lk_index`` at -189.7 ps on
+``u_bank6``, min-side misses on ``offer_valid`` and ``offer_index`` of
+``u_bank4`` (-25.8 and -26.3 ps at SS), and the scan ports in shift.
+``make THREADS=12 top-views`` wrote the top's views from this final.
+
+.. image:: top_r18_final.png
+   :width: 480
+
+The final (``flow/image.py`` on a DEF of ``6_final.odb``, routed wires
+shown).
+
 .. image:: top_r18_route.png
    :width: 480
 
